@@ -261,7 +261,7 @@ Registers are 32 bits wide at word addresses 00 to 7F hex. An address with no re
      - ``IN_FRAME``
      - RO
      - 00000000
-     - bit i: stream i is in frame
+     - bit i: stream i is in frame, as its lane reports it, and its physical lane has no loss of signal
    * - 04
      - ``LOF``
      - RO
@@ -291,7 +291,7 @@ Registers are 32 bits wide at word addresses 00 to 7F hex. An address with no re
      - ``OOF_EVENTS`` of stream 0 to 19
      - RC
      - 0
-     - bits 15:0: changes from in frame to out of frame
+     - bits 15:0: falls of the stream's ``IN_FRAME`` bit, except those caused by ``ENABLE`` going low or by the idle-exit reset
    * - 70 to 73
      - ``LOS_EVENTS`` of physical lane 0 to 3
      - RC

@@ -1,0 +1,34 @@
+{
+  "top": "otlrx",
+  "files": ["rtl/otl_pkg.sv", "rtl/otl_sync.sv", "rtl/otl_clock_gate.sv", "rtl/otl_lane.sv", "rtl/otl_xbar.sv", "rtl/otl_deskew.sv", "rtl/otlrx.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889},
+    {"port": "rx_clk0", "period_ns": 1.4306, "target_ns": 1.4306},
+    {"port": "rx_clk1", "period_ns": 1.4306, "target_ns": 1.4306},
+    {"port": "rx_clk2", "period_ns": 1.4306, "target_ns": 1.4306},
+    {"port": "rx_clk3", "period_ns": 1.4306, "target_ns": 1.4306}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rx_rst_n0", "active": "low", "sync": false},
+    {"port": "rx_rst_n1", "active": "low", "sync": false},
+    {"port": "rx_rst_n2", "active": "low", "sync": false},
+    {"port": "rx_rst_n3", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "otlrx_tb",
+    "files": ["tb/otlrx_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/otl_model.py",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["flow/sdc/otlrx_func.sdc"]},
+  "goal": {"figure": "bench_line_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,26 @@
+include = "signoff/otlrx.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/otlrx/1_synth.v"
+odb = "build/otlrx/6_final.odb"
+gds = "build/otlrx/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/otlrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/otlrx_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the flow after synthesis"
