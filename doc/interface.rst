@@ -129,7 +129,7 @@ Receive lanes
 
 A word is taken on the rising edge of ``rx_clkN`` when ``rx_validN`` is high. Bit 39 of ``rx_dataN`` was received first. Each physical lane carries five logical lanes, bit-interleaved, so bits 39 - s, 34 - s, ..., 4 - s of every word belong to one logical lane, called stream s (s = 0 to 4). Which logical lane is on which stream, and which physical lane, is free. The design identifies each logical lane by its lane marker, and accepts any order. Stream index i = 5N + s numbers the 20 streams in the status registers.
 
-``rx_validN`` may be low in any cycle, at any rate that keeps the average at or below one word per cycle of a 699 MHz clock. ``rx_validN`` and ``rx_dataN`` are ignored while lane N's receive side or the core is in reset.
+``rx_validN`` may be low in any cycle, at any rate that keeps the average at or below one word per cycle of a 699 MHz clock. ``rx_validN`` and ``rx_dataN`` are ignored while lane N's receive side or the core is in reset. The lane takes words again no later than the 16th ``rx_clkN`` cycle after both its receive reset and the core reset have ended, because the clock-crossing FIFO releases its pointers only after both sides have seen each other leave reset.
 
 Framing of each logical lane
 ----------------------------
@@ -225,9 +225,9 @@ A read request is its header alone. Its response is the header followed by ``cou
      - a read with data words, or a write whose data words are more or fewer than ``count``
      - a write applies the data words up to ``count`` that arrived; a read does nothing
 
-A request is judged on its header, so status 1 to 3 is sent for a request of any length, and the rest of it is discarded. Status 4 is found at ``mgmt_in_last``. The tag is only echoed.
+A request is judged on its header, and where several faults meet, the lowest status number is sent. Status 1 to 3 is sent for a request of any length, and the rest of it is discarded. Status 4 is found at ``mgmt_in_last``. The tag is only echoed.
 
-Each data word of a write takes effect one cycle after it is accepted. A read takes its value of each register when the response word is formed, after every earlier write of the same and earlier packets has taken effect. The decoder may drop ``mgmt_in_ready`` at any time, and will do so while a response is waiting for ``mgmt_out_ready``. A response word stays on ``mgmt_out_data`` until it is taken.
+Each data word of a write takes effect one cycle after the decoder takes it from its two-word input buffer. A read takes its value of each register when the response word is formed, after every earlier write of the same and earlier packets has taken effect. The decoder may drop ``mgmt_in_ready`` at any time, and does so once its input buffer is full, for example while a response waits for ``mgmt_out_ready``. A response word stays on ``mgmt_out_data`` until it is taken.
 
 Registers
 ---------
@@ -256,7 +256,7 @@ Registers are 32 bits wide at word addresses 00 to 7F hex. An address with no re
      - ``STATUS``
      - RO
      - 00000000
-     - bits 3:0 ``LOS`` per physical lane, bit 4 ``IDLE``, bits 6:5 ``STATE`` (0 hunting, 1 aligning, 2 running), bit 7 ``ALIGNED``
+     - bits 3:0 ``LOS`` per physical lane, bit 4 ``IDLE``, bits 6:5 ``STATE`` (0 hunting, 1 aligning, 2 running), bit 7 ``ALIGNED`` (``STATE`` is running)
    * - 03
      - ``IN_FRAME``
      - RO
@@ -271,7 +271,7 @@ Registers are 32 bits wide at word addresses 00 to 7F hex. An address with no re
      - ``LOF_TIME``
      - RW
      - 00337F98
-     - bits 23:0: core cycles of continuous out-of-frame (or in-frame) state that raise (or clear) loss of frame; the reset value is 3 ms
+     - bits 23:0: core cycles of continuous out-of-frame (or in-frame) state that raise (or clear) loss of frame; the reset value is 3 ms, 0 acts as 1, and a new value applies at once to running timers
    * - 08 to 0B
      - ``LANE_ID0`` to ``LANE_ID3``
      - RO
@@ -377,7 +377,7 @@ Where requests meet
 Partition ports
 ---------------
 
-The top level holds the deskew controller, the registers and the management decoder, and places four copies of ``otl_lane`` and one ``otl_xbar``. Every partition output is driven from a flop, and every partition input of the core domain is registered once inside the partition, except the synchronous reset and the clock gate enable.
+The top level holds the deskew controller, the registers and the management decoder, and places four copies of ``otl_lane`` and one ``otl_xbar``. Every partition output is driven from a flop, and every partition input of the core domain is registered once inside the partition, except the synchronous reset, the clock gate enable and ``scan_en``, which go straight to the reset logic and the clock gates.
 
 ``otl_lane``, one per physical lane:
 
