@@ -453,7 +453,7 @@ The top level holds the deskew controller, the registers and the management deco
      - 1, ``LANE_SCAN_CHAINS`` x 2
      - scan
 
-P counts the words of a stream that are in its buffer, modulo 2040, and is set to ID x 102 at the stream's FAS word. A word at position P is written to buffer address P mod 60. Flags are valid 3 cycles after ``rd_pos`` changes at the lane's ports. ``rd_en`` at the ports at edge -2 is sampled by the buffers at edge 0, and the first slice of the word leaves ``slice_data`` at edge 1. A row reads R and R + 1 on successive cycles, and its block leaves as ``SLICES`` slices on successive cycles, bits 127 downwards first, the last slice padded with zeros.
+P counts the words of a stream that are in its buffer, modulo 2040, and is set to ID x 102 at the stream's FAS word. A word at position P is written to buffer address P mod 60. Flags are valid 3 cycles after ``rd_pos`` changes at the lane's ports. ``rd_en`` at the ports at edge -2 is sampled by the buffers at edge 0, and the first slice of the word leaves ``slice_data`` at edge 1. A row reads R and R + 1 on successive cycles, and its block leaves as ``SLICES`` slices on successive cycles. Slice k carries block bits 127 - kW downwards in its bits W - 1 downwards, and zeros pad the low bits of the last slice.
 
 ``otl_xbar``:
 
@@ -487,7 +487,7 @@ P counts the words of a stream that are in its buffer, modulo 2040, and is set t
    * - ``lane_map``
      - in
      - 100
-     - stream index that carries lane ID c, in bits 5c upwards; held while aligned
+     - stream index that carries lane ID c, in bits 5c upwards; stable from the ``row_start`` of the first row while aligned
    * - ``out_data``, ``out_valid``, ``out_sof``
      - out
      - 128, 1, 1
