@@ -19,7 +19,6 @@
     "rtl/otl_writer.sv",
     "rtl/otl_xbar.sv",
     "rtl/otl_xbar_control.sv",
-    "rtl/otl_xbar_copy.sv",
     "rtl/otl_xbar_rowbuf.sv",
     "rtl/otl_xbar_select.sv",
     "rtl/otl_xbar_slice.sv",

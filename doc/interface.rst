@@ -450,7 +450,7 @@ The top level holds the deskew controller, the registers and the management deco
      - one-cycle pulse per word dropped at the FIFO
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, ``LANE_SCAN_CHAINS`` x 2
+     - 1, ``LANE_SCAN_CHAINS``, ``LANE_SCAN_CHAINS``
      - scan
 
 P counts the words of a stream that are in its buffer, modulo 2040, and is set to ID x 102 at the stream's FAS word. A word at position P is written to buffer address P mod 60. Flags are valid 3 cycles after ``rd_pos`` changes at the lane's ports. ``rd_en`` at the ports at edge -2 is sampled by the buffers at edge 0, and the first slice of the word leaves ``slice_data`` at edge 1. A row reads R and R + 1 on successive cycles, and its block leaves as ``SLICES`` slices on successive cycles. Slice k carries block bits 127 - kW downwards in its bits W - 1 downwards, and zeros pad the low bits of the last slice.
@@ -494,7 +494,7 @@ P counts the words of a stream that are in its buffer, modulo 2040, and is set t
      - the output stream
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, ``XBAR_SCAN_CHAINS`` x 2
+     - 1, ``XBAR_SCAN_CHAINS``, ``XBAR_SCAN_CHAINS``
      - scan
 
 Output column j of a row takes the stream that carries lane ID (j + f) mod 20, and the columns leave in order 0 to 19, column 0 with ``out_sof`` when ``row_sof`` was set.

@@ -36,8 +36,8 @@ package otl_pkg;
 
   // SCAN
   localparam int LANE_SCAN_CHAINS = 12;
-  localparam int XBAR_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS  = 8;
+  localparam int XBAR_SCAN_CHAINS = 18;
+  localparam int TOP_SCAN_CHAINS  = 12;
   localparam int SCAN_CHAINS      = TOP_SCAN_CHAINS + PHY_LANES * LANE_SCAN_CHAINS + XBAR_SCAN_CHAINS;
 
 endpackage

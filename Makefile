@@ -1,0 +1,75 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# TOOLS
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+# Every run uses this many threads, so that results repeat.
+THREADS := 4
+export OMP_NUM_THREADS := $(THREADS)
+
+# DESIGN
+LEVELS := otlrx otl_lane otl_xbar
+BUILD := build
+CORE_PERIOD_PS := 889
+
+# build/ may be a link to a cache that a new machine lacks.
+$(shell [ -L $(BUILD) ] && mkdir -p "$$(readlink -m $(BUILD))")
+
+# Each level reads the RTL list of its own design file.
+TOP_DESIGN := design.json
+design_file = $(if $(filter otlrx,$(1)),$(TOP_DESIGN),designs/$(1).json)
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_file,$(1)))
+
+# STAGE INPUTS
+# A stage is redone when the content of its inputs changes, never on dates:
+# the checkout is laid anew in every session. Each stage keeps a list of
+# input hashes, rewritten only when it differs, and depends on that list.
+# Usage: $(call input_hash,FILES,SETTINGS)
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(strip $(2))'; } >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+SYNTH_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
+SYNTH_HASHES := $(SYNTH_NETLISTS:.v=.hash)
+
+$(SYNTH_HASHES): $(BUILD)/%/1_synth.hash: FORCE
+	$(call input_hash,$(call rtl_files,$*) flow/synth.tcl flow/sync_reset_map.v flow/common.tcl,level=$* period=$(CORE_PERIOD_PS) yosys=$(shell $(YOSYS) -V))
+
+$(SYNTH_NETLISTS): $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.hash
+	LEVEL=$* OUT_DIR=$(@D) RTL_FILES="$(call rtl_files,$*)" SYNTH_PERIOD_PS=$(CORE_PERIOD_PS) THREADS=$(THREADS) \
+	  $(YOSYS) -q -l $(@D)/1_synth.log -c flow/synth.tcl
+	@cat $(@D)/1_synth_cells.txt
+
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+synth: $(SYNTH_NETLISTS)
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
+
+# EARLY SIGN-OFF
+# Constraints and taps of each level, on its placed database once there is
+# one, else on its synthesized netlist.
+EARLY_VIEW = $(firstword $(wildcard $(BUILD)/$(1)/3_place.odb) $(BUILD)/$(1)/1_synth.v)
+
+.PHONY: early $(addprefix early-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/1_synth.v
+	$(SIGNOFF) run signoff/$*.toml --early $(call EARLY_VIEW,$*)
+
+include flow/physical.mk
+
+.PHONY: clean
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

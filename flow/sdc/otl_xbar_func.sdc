@@ -1,0 +1,60 @@
+# CLOCKS
+create_clock -name clk -period 888.9 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Functional mode: scan shift is off, so the clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+set_load 5 [all_outputs]
+set_max_transition 200 [current_design]
+set_max_fanout 32 [current_design]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# LANE SLICES
+# Lane flop to the crossbar input register: 202 ps in the lane, 418 ps of
+# top wiring, 242 ps here.
+set_input_delay {*}$core -max 620 [get_ports {stream_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {stream_data[*]}]
+
+# ROW COMMAND AND LANE MAP
+# Top deskew register to the crossbar input register: 600 ps in the top, 262 ps here.
+set row_command [get_ports {row_start row_rot[*] row_sof lane_map[*]}]
+set_input_delay {*}$core -max 600 $row_command
+set_input_delay {*}$core -min 0 $row_command
+
+# RESET AND CLOCK GATE ENABLE
+# The reset reaches every flop unregistered, so it gets 662 ps here. The top
+# drives it from a register of its own beside the pin in 200 ps. The gate
+# enable is split like the row command.
+set_input_delay {*}$core -max 200 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -max 600 [get_ports gate_en]
+set_input_delay {*}$core -min 0 [get_ports gate_en]
+
+# OUTPUT STREAM
+# The east edge of the crossbar is the die edge: 400 ps outside the block and
+# 60 ps for the top's port buffers.
+set_output_delay {*}$core -max 460 [get_ports {out_data[*] out_valid out_sof}]
+set_output_delay {*}$core -min 0 [get_ports {out_data[*] out_valid out_sof}]
+
+# SCAN
+# Static in functional operation. 100 ps at the top's pins and up to 300 ps
+# of top wiring from the west edge. scan_en is held by case analysis here,
+# and its delay serves the flow, which frees it so that the resizer buffers
+# the enable.
+set_input_delay {*}$core -max 400 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

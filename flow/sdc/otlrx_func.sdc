@@ -1,0 +1,90 @@
+# CLOCKS
+create_clock -name clk -period 888.9 [get_ports clk]
+foreach lane {0 1 2 3} {
+  create_clock -name rx_clk$lane -period 1430.6 [get_ports rx_clk$lane]
+}
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -setup 43 [get_clocks rx_clk*]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Functional mode: scan shift is off, so the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+set_load 5 [get_ports {rx_data* rx_valid* rx_los* out_*}]
+set_load 10 [get_ports {clk rst_n rx_clk* rx_rst_n* mgmt_* scan_*}]
+set_max_transition 200 [current_design]
+set_max_fanout 32 [current_design]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# SERDES INPUTS (rx_clk0 to rx_clk3)
+# Timed against each lane clock at the pin, because the PHY forwards that
+# clock with the data.
+foreach lane {0 1 2 3} {
+  set rx_inputs [get_ports "rx_data${lane}[*] rx_valid$lane rx_los$lane"]
+  set_input_delay -clock rx_clk$lane -max 500 $rx_inputs
+  set_input_delay -clock rx_clk$lane -min 0 $rx_inputs
+}
+
+# OUTPUT STREAM (clk)
+set_output_delay {*}$core -max 400 [get_ports {out_data[*] out_valid out_sof}]
+set_output_delay {*}$core -min 0 [get_ports {out_data[*] out_valid out_sof}]
+
+# MANAGEMENT STREAMS (clk)
+set mgmt_inputs [get_ports {mgmt_in_data[*] mgmt_in_valid mgmt_in_last mgmt_out_ready}]
+set mgmt_outputs [get_ports {mgmt_in_ready mgmt_out_data[*] mgmt_out_valid mgmt_out_last}]
+set_input_delay {*}$core -max 490 $mgmt_inputs
+set_input_delay {*}$core -min 0 $mgmt_inputs
+set_output_delay {*}$core -max 490 $mgmt_outputs
+set_output_delay {*}$core -min 0 $mgmt_outputs
+
+# SCAN (clk)
+# Static in functional operation, so a short budget serves. scan_en is held
+# by case analysis here, and its delay serves the flow, which frees it so
+# that the resizer buffers the enable.
+set_input_delay {*}$core -max 100 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# ASYNCHRONOUS RESETS
+# rst_n is asynchronous at the pin and enters through the top's two-flop
+# synchronizer. It is bounded to one core period and has no hold check.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
+# Asynchronous reset input, synchronized inside: no hold relation.
+set_false_path -hold -from [get_ports rst_n]
+
+foreach lane {0 1 2 3} {
+  set_input_delay -clock rx_clk$lane 0 [get_ports rx_rst_n$lane]
+  # Each lane reset is asynchronous and is synchronized inside its lane.
+  set_max_delay 888.9 -ignore_clock_latency -from [get_ports rx_rst_n$lane]
+  # Asynchronous reset input, synchronized inside: no hold relation.
+  set_false_path -hold -from [get_ports rx_rst_n$lane]
+}
+
+# CLOCK CROSSINGS
+# The lane clocks are asynchronous to clk. Each loss-of-signal level enters
+# the core through a two-flop synchronizer in the top, and the gate enable and
+# reset of each lane reach synchronizers on its lane clock inside the lane.
+# Every crossing is bounded to one core period.
+foreach lane {0 1 2 3} {
+  # Loss of signal into the top's synchronizers.
+  set_max_delay 888.9 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks clk]
+  # Asynchronous clocks have no hold relation.
+  set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks clk]
+  # Gate enable and reset into the lane's synchronizers.
+  set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rx_clk$lane]
+  # Asynchronous clocks have no hold relation.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_clk$lane]
+}
