@@ -311,7 +311,7 @@ Registers are 32 bits wide at word addresses 00 to 7F hex. An address with no re
      - ``OVERRUNS``
      - RC
      - 0
-     - bits 15:0: returns to hunting because a lane ran more than 58 words ahead
+     - bits 15:0: returns to hunting because a lane ran 58 or more words ahead
    * - 7A
      - ``FRAMES_SENT``
      - RC
