@@ -70,6 +70,25 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/1_synth.v
 
 include flow/physical.mk
 
+# MODEL CHECKING
+# The Murphi models of the deskew protocol, outside CI: about three minutes.
+.PHONY: model
+model:
+	MODEL_BUILD_DIR=$(BUILD)/model/murphi model/murphi/run_models.sh
+
+# CONTINUOUS INTEGRATION
+# Model tests, the bench and its mutants, the lane through placement with
+# its floorplan check, and the early constraint check of every level.
+.PHONY: ci test-model ci-bench
+ci: test-model ci-bench place-otl_lane check-floorplan-otl_lane check-floorplan-case early
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+ci-bench:
+	$(SIGNOFF) run signoff/otlrx.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_otlrx
+
+
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
