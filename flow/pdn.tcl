@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set level $::env(LEVEL)
+set out_dir build/$level
+
+read_db $out_dir/2_floorplan.odb
+
+# SUPPLY NETS
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CELL RAILS AND STRAPS
+
+# Partitions end on M6 and bring their supply pins out there. The top adds
+# M7 to M9, and its pins are the M9 straps over the whole die.
+if {$level eq "otlrx"} {
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+} else {
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+if {$level eq "otlrx"} {
+  # V6 and V8 arrays at the default pitch break the cut spacing rules of the
+  # kit's deck, so both connections get a wider cut pitch.
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 2.7
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# MACROS
+
+# The SRAMs' supply pins are M4 rails across the macro, reached by the M5
+# straps that run over it. Partitions are reached from the top's M7 straps
+# down to their M6 pins. The halo keeps the top's own M1 to M6 grid off the
+# partitions' unobstructed margins, where their own routing may run.
+if {$level eq "otl_lane"} {
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_name -halo {0.5 0.5 0.5 0.5}
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+if {$level eq "otlrx"} {
+  define_pdn_grid -name partition -voltage_domains CORE -macro -cells {otl_lane otl_xbar} -halo {1.08 1.08 1.08 1.08}
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out_dir/2_pdn.odb

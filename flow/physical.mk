@@ -1,0 +1,85 @@
+# FLOORPLAN, POWER GRID AND PLACEMENT
+# Each stage reads the database that the stage before it wrote for the same
+# level. The top also reads the abstracts of its partitions, written from
+# their databases one corner at a time.
+PARTITIONS := otl_lane otl_xbar
+VIEW_CORNERS := SS TT FF
+ABSTRACT_STAGE ?= 3_place
+PYTHON_EXE ?= python3
+
+partition_lefs := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lef)
+partition_libs = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_$(1).lib)
+
+# Usage: $(call run_openroad,LEVEL,SCRIPT,LOG,EXTRA ENVIRONMENT)
+define run_openroad
+	LEVEL=$(1) $(4) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/$(2).tcl \
+	  >$(BUILD)/$(1)/$(3).log 2>&1 || { tail -n 40 $(BUILD)/$(1)/$(3).log; exit 1; }
+endef
+
+FLOORPLAN_HASHES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.hash)
+PDN_HASHES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_pdn.hash)
+PLACE_HASHES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.hash)
+
+$(FLOORPLAN_HASHES): $(BUILD)/%/2_floorplan.hash: $(BUILD)/%/1_synth.v FORCE
+	$(call input_hash,$(filter-out FORCE,$^) flow/floorplan.tcl flow/common.tcl,level=$*)
+$(BUILD)/otlrx/2_floorplan.hash: $(partition_lefs) $(call partition_libs,SS)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.hash
+	$(call run_openroad,$*,floorplan,2_floorplan)
+	@grep -E '^(OUTLINE|START UTILIZATION)' $(@D)/2_floorplan.log
+
+$(PDN_HASHES): $(BUILD)/%/2_pdn.hash: $(BUILD)/%/2_floorplan.odb FORCE
+	$(call input_hash,$(filter-out FORCE,$^) flow/pdn.tcl flow/common.tcl,level=$*)
+
+$(BUILD)/%/2_pdn.odb: $(BUILD)/%/2_pdn.hash
+	$(call run_openroad,$*,pdn,2_pdn)
+
+# The scan scripts join the inputs once they exist.
+$(PLACE_HASHES): $(BUILD)/%/3_place.hash: $(BUILD)/%/2_pdn.odb FORCE
+	$(call input_hash,$(filter-out FORCE,$^) flow/place.tcl flow/common.tcl flow/sdc/$*_func.sdc \
+	  $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl),level=$* threads=$(THREADS))
+$(BUILD)/otlrx/3_place.hash: $(call partition_libs,SS) $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/3_place.json)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.hash
+	$(call run_openroad,$*,place,3_place)
+	@grep -E '^(worst slack|tns|Design area)' $(@D)/3_place.log
+
+$(BUILD)/%/3_place.json $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb ;
+
+# ABSTRACTS
+# One session a corner. The LEF comes with the slow view.
+define abstract_rules
+$(BUILD)/$(1)/$(1)_$(2).hash: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb FORCE
+	$$(call input_hash,$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/common.tcl flow/sdc/$(1)_func.sdc,level=$(1) corner=$(2))
+$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).hash
+	$$(call run_openroad,$(1),abstract,abstract_$(2),CORNER=$(2) ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+endef
+$(foreach part,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call abstract_rules,$(part),$(corner)))))
+$(partition_lefs): $(BUILD)/%.lef: $(BUILD)/%_SS.lib ;
+
+# STAGE TARGETS
+.PHONY: $(foreach stage,floorplan pdn place,$(addprefix $(stage)-,$(LEVELS))) abstracts
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/2_floorplan.odb
+$(addprefix pdn-,$(LEVELS)): pdn-%: $(BUILD)/%/2_pdn.odb
+$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/3_place.odb
+abstracts: $(partition_lefs) $(foreach corner,$(VIEW_CORNERS),$(call partition_libs,$(corner)))
+
+# FLOORPLAN CHECK
+# The bad record must fail, so that a check which passes everything is seen.
+.PHONY: check-floorplan $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/3_place.json
+	$(PYTHON) flow/check_floorplan.py $<
+check-floorplan-case:
+	@if $(PYTHON) flow/check_floorplan.py tests/cases/floorplan_bad.json; then \
+	  echo "check_floorplan.py passed a record with a rotated SRAM and a 300-flop chain"; exit 1; fi
+
+# PICTURES
+# Small pictures of each placed level for the records in runs/.
+PICTURE_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(if $(filter otlrx,$(1)),$(partition_lefs))
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+runs/%_placed.png: $(BUILD)/%/3_place.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/$*/3_place.def $@ $(call PICTURE_LEFS,$*)
