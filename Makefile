@@ -76,6 +76,31 @@ include flow/physical.mk
 model:
 	MODEL_BUILD_DIR=$(BUILD)/model/murphi model/murphi/run_models.sh
 
+# OWN CHECKS
+# What signoff does not judge: a four-state reset simulation, a shift
+# through every scan chain, the SLVT share and the plain channel widths.
+# Each has a bad input that it must fail on.
+.PHONY: own-checks xcheck scan-check vt-share channels
+own-checks: xcheck scan-check vt-share channels
+
+xcheck:
+	$(PYTHON) tests/xcheck/run.py
+	@if $(PYTHON) tests/xcheck/run.py --fault tests/xcheck/faults/xbar_columns_no_reset.patch >$(BUILD)/xcheck_fault.log 2>&1; then \
+	  echo "the four-state check passed a design with an unreset control flop"; exit 1; fi
+
+scan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
+	$(PYTHON) tests/scan/run.py
+
+vt-share: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
+	$(PYTHON) tests/vt_share.py $^
+	@if $(PYTHON) tests/vt_share.py tests/cases/vt_share_bad.v >/dev/null 2>&1; then \
+	  echo "vt_share.py passed a netlist with 40% SLVT"; exit 1; fi
+
+channels: $(BUILD)/otlrx/3_place.odb
+	$(PYTHON) tests/channels.py $<
+	@if $(PYTHON) tests/channels.py tests/cases/channels_bad.json >/dev/null 2>&1; then \
+	  echo "channels.py passed a 19.7 um channel"; exit 1; fi
+
 # CONTINUOUS INTEGRATION
 # Model tests, the bench and its mutants, the lane through placement with
 # its floorplan check, and the early constraint check of every level.
