@@ -62,11 +62,13 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
 # Constraints and taps of each level, on its placed database once there is
 # one, else on its synthesized netlist.
 EARLY_VIEW = $(firstword $(wildcard $(BUILD)/$(1)/3_place.odb) $(BUILD)/$(1)/1_synth.v)
+# The top reads its partitions' views once all of them exist.
+EARLY_VARS = $(if $(filter otlrx,$(1)),-D views=$(if $(filter-out $(wildcard $(partition_lefs)),$(partition_lefs)),rtl,partitions))
 
 .PHONY: early $(addprefix early-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/1_synth.v
-	$(SIGNOFF) run signoff/$*.toml --early $(call EARLY_VIEW,$*)
+	$(SIGNOFF) run signoff/$*.toml --early $(call EARLY_VIEW,$*) $(call EARLY_VARS,$*)
 
 include flow/physical.mk
 

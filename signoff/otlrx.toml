@@ -1,6 +1,10 @@
-include = "signoff/otlrx.limits.toml"
+include = ["signoff/otlrx.limits.toml", "signoff/otlrx_$views.toml"]
 design = "design.json"
 patience = 4
+
+# The partitions as hardened views, or as their RTL before they are placed.
+[vars]
+views = "partitions"
 
 [files]
 synth = "build/otlrx/1_synth.v"
@@ -46,3 +50,4 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
