@@ -82,19 +82,28 @@
   "bench": {
     "top": "otlrx_tb",
     "files": [
+      "tb/otlrx_tb_pkg.sv",
       "tb/otlrx_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rx_reset",
+      "+test=idle_los",
+      "+test=idle_enable",
+      "+test=lane_los",
+      "+test=fas_llm",
+      "+test=mgmt"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/otl_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "otl_lane",
+    "otl_xbar"
   ],
   "platform": "asap7",
   "flow": {

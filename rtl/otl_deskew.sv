@@ -5,7 +5,7 @@ module otl_deskew
   input  logic                                  clk,
   input  logic                                  rst_n,          // synchronous; includes the idle exit reset
 
-  input  logic                                  port_enable,    // CONTROL.ENABLE
+  input  logic                                  port_enable,    // ENABLE high since the last idle, for counting only
   input  logic                                  stop_req,       // idle entry: start no new row
 
   input  logic [LOGICAL_LANES-1:0]              in_frame,       // registered in the top, stream i = 5N + s

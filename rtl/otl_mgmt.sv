@@ -20,7 +20,7 @@ module otl_mgmt (
   input  logic [31:0] rd_data        // the cycle after rd_en, zero otherwise
 );
 
-  localparam int RESPONSE_DEPTH = 4;   // covers the read latency at one word per cycle
+  localparam int RESPONSE_DEPTH = 4;   // one more than the words in flight at one word per cycle
 
   localparam logic [3:0] OP_READ   = 4'd1;
   localparam logic [3:0] OP_WRITE  = 4'd2;
@@ -61,17 +61,24 @@ module otl_mgmt (
   logic [7:0] head_count;
   logic [7:0] head_addr;
   logic [2:0] head_status;
+  logic       head_past_end;
 
   assign head_opcode = request_word[31:28];
   assign head_count  = request_word[23:16];
   assign head_addr   = request_word[7:0];
+
+  // The range only counts once the count is known to be 1 to 16. The last
+  // address then passes 7F exactly when the first is 80 or above, or lies in
+  // 70 to 7F with its low nibble and the count adding to more than 16, which
+  // keeps an 8-bit adder out of the decoder's path.
+  assign head_past_end = head_addr[7] || (head_addr[6:4] == 3'b111 && {1'b0, head_addr[3:0]} + head_count[4:0] > 5'd16);
 
   always_comb begin
     if ((head_opcode != OP_READ && head_opcode != OP_WRITE) || request_word[15:8] != 8'd0) begin
       head_status = STATUS_OPCODE;
     end else if (head_count == 8'd0 || head_count > MAX_COUNT) begin
       head_status = STATUS_COUNT;
-    end else if ({1'b0, head_addr} + {1'b0, head_count} > 9'h080) begin
+    end else if (head_past_end) begin
       head_status = STATUS_RANGE;
     end else begin
       head_status = STATUS_OK;
@@ -231,19 +238,23 @@ module otl_mgmt (
   logic                              stage_last;
   logic [31:0]                       stage_word;
   logic [$clog2(RESPONSE_DEPTH+1)-1:0] outstanding;
+  logic [$clog2(RESPONSE_DEPTH+1)-1:0] outstanding_issued;
   logic                              response_ready;
   logic                              response_pop;
 
-  assign credit       = outstanding < ($bits(outstanding))'(RESPONSE_DEPTH);
-  assign response_pop = mgmt_out_valid & mgmt_out_ready;
+  assign credit             = outstanding < ($bits(outstanding))'(RESPONSE_DEPTH);
+  assign response_pop       = mgmt_out_valid & mgmt_out_ready;
+  assign outstanding_issued = outstanding + issue;
 
+  // mgmt_out_ready arrives late in the cycle, so it only selects between
+  // two counts that are formed without it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       outstanding <= '0;
     end else begin
       stage_valid <= issue;
-      outstanding <= outstanding + issue - response_pop;
+      outstanding <= response_pop ? outstanding_issued - 1'b1 : outstanding_issued;
     end
   end
 

@@ -66,34 +66,57 @@ module otl_regs
 
   // LOSS OF FRAME
   // A timer counts the cycles in which the stream's frame state disagrees
-  // with its alarm. A limit of 0 acts as 1.
-  logic [23:0]              lof_limit;
+  // with its alarm, and the alarm toggles on the LOF_TIME-th such cycle
+  // (0 acts as 1). The compare with LOF_TIME is registered as expired, so
+  // the timer starts at 2 to keep that cycle, and a new LOF_TIME reaches
+  // the compare one cycle after the register takes it.
+  localparam logic [11:0] TIMER_START = 12'd2;
+
   logic [LOGICAL_LANES-1:0] lof;
   logic [LOGICAL_LANES-1:0] frame_seen;
+  logic                     lof_short;      // LOF_TIME of 0 or 1
 
-  assign lof_limit  = (lof_time == '0) ? '0 : lof_time - 1'b1;
+  assign lof_short  = lof_time[23:1] == '0;
   assign frame_seen = in_frame & {LOGICAL_LANES{port_enable}};
 
   for (genvar i = 0; i < LOGICAL_LANES; i++) begin : g_lof
-    logic [23:0] timer;
+    logic [11:0] timer_low;
+    logic [11:0] timer_high;
+    logic        low_full;                  // carry into timer_high, registered
+    logic        expired;
     logic        counting;
+    logic        restart;
 
     assign counting = in_frame[i] == lof[i];
+    assign restart  = !port_enable || !counting || expired;
 
+    // The timer can wrap only in the cycle that sets expired, and the
+    // restart that follows discards the wrapped value.
     always_ff @(posedge clk) begin
-      if (!rst_n || !port_enable || !counting) begin
-        timer <= '0;
-      end else if (timer >= lof_limit) begin
-        timer <= '0;
+      if (!rst_n) begin
+        timer_low  <= TIMER_START;
+        timer_high <= '0;
+        low_full   <= 1'b0;
+        expired    <= 1'b0;
+      end else if (restart) begin
+        timer_low  <= TIMER_START;
+        timer_high <= '0;
+        low_full   <= 1'b0;
+        expired    <= lof_short;
       end else begin
-        timer <= timer + 1'b1;
+        timer_low  <= timer_low + 1'b1;
+        low_full   <= timer_low == 12'hFFE;
+        if (low_full) begin
+          timer_high <= timer_high + 1'b1;
+        end
+        expired    <= {timer_high, timer_low} >= lof_time;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n || !port_enable) begin
         lof[i] <= 1'b0;
-      end else if (counting && timer >= lof_limit) begin
+      end else if (counting && expired) begin
         lof[i] <= !lof[i];
       end
     end

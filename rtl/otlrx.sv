@@ -238,8 +238,11 @@ module otlrx
     deskew_live <= gate_en[DESKEW_PART] & part_rst_n[DESKEW_PART];
   end
 
+  logic [LOGICAL_LANES-1:0] stream_los;
+
   for (genvar i = 0; i < LOGICAL_LANES; i++) begin : g_stream_live
     assign stream_live[i] = lane_live[i / STREAMS_PER_PHY];
+    assign stream_los[i]  = los[i / STREAMS_PER_PHY];
   end
 
   logic [LOGICAL_LANES-1:0]              in_frame_q;
@@ -248,6 +251,9 @@ module otlrx
   logic [LOGICAL_LANES-1:0]              overrun_q;
   logic [LOGICAL_LANES-1:0]              fas_error_q;
   logic [LOGICAL_LANES-1:0]              llm_mismatch_q;
+  logic [LOGICAL_LANES-1:0]              lane_fall_q;
+  logic [LOGICAL_LANES-1:0]              frame_seen;
+  logic [LOGICAL_LANES-1:0]              frame_seen_q;
   logic [LOGICAL_LANES-1:0]              oof_event_q;
   logic [PHY_LANES-1:0]                  fifo_overflow_q;
   logic                                  alignment_lost_q;
@@ -263,11 +269,35 @@ module otlrx
     overrun_q        <= lane_overrun;
     fas_error_q      <= lane_fas_error & stream_live;
     llm_mismatch_q   <= lane_llm_mismatch & stream_live;
-    oof_event_q      <= in_frame_q & ~lane_in_frame & stream_live;
+    lane_fall_q      <= in_frame_q & ~lane_in_frame & stream_live;
+    frame_seen_q     <= frame_seen;
+    oof_event_q      <= frame_seen_q & ~frame_seen & (stream_los | lane_fall_q) & {LOGICAL_LANES{port_enable}};
     fifo_overflow_q  <= lane_fifo_overflow & lane_live;
     alignment_lost_q <= alignment_lost & deskew_live;
     overrun_event_q  <= overrun_event & deskew_live;
     frame_sent_q     <= out_valid & out_sof & xbar_live;
+  end
+
+  // A gated lane keeps showing its last in-frame state, so the registers
+  // take a stream as out of frame while its lane has loss of signal. A fall
+  // counts when it comes from loss of signal or from the lane while clocked.
+  assign frame_seen = in_frame_q & ~stream_los;
+
+  // ENABLE CAUSE OF IDLE
+  // ENABLE that falls and rises again before idle is reached still causes
+  // that idle period. The controller is therefore told that ENABLE is high
+  // only once it has stayed high since the port last left idle, so an exit
+  // from running caused by such a pulse is not a loss of alignment.
+  logic enable_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_copy_n[REGS_COPY]) begin
+      enable_held <= 1'b1;
+    end else if (!port_enable) begin
+      enable_held <= 1'b0;
+    end else if (!idle) begin
+      enable_held <= 1'b1;
+    end
   end
 
   // DESKEW CONTROLLER
@@ -288,7 +318,7 @@ module otlrx
   otl_deskew u_deskew (
     .clk            (deskew_clk),
     .rst_n          (deskew_rst_n),
-    .port_enable    (port_enable),
+    .port_enable    (enable_held),
     .stop_req       (idle),
     .in_frame       (in_frame_q),
     .lane_id        (lane_id_q),
@@ -365,7 +395,7 @@ module otlrx
     .los            (los),
     .idle           (idle),
     .align_state    (align_state),
-    .in_frame       (in_frame_q),
+    .in_frame       (frame_seen),
     .lane_id        (lane_id_q),
     .fas_error      (fas_error_q),
     .llm_mismatch   (llm_mismatch_q),
