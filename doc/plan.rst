@@ -172,7 +172,7 @@ The crossbar moves 20 x ``SLICE_WIDTH`` bits per cycle: 720 Gb/s at 32 (6.44 tim
 Sizes
 -----
 
-Cell counts per level are estimates until the first synthesis. ``SLICE_WIDTH`` is then set to the width, within 32 to 48, that brings the crossbar nearest 21,000 cells, and this table is corrected.
+The first synthesis of each level (``make synth``, at SS, before scan and repair) gave the counts below. ``SLICE_WIDTH`` stays at 32: the crossbar comes to 22,308 cells at 32, 25,490 at 40 and 28,156 at 48, so 32 is nearest 21,000. Width 40 has the same four slices, latency and row spacing as 32, and 48 buys one cycle of latency for 5,800 cells.
 
 .. list-table::
    :header-rows: 1
@@ -180,23 +180,30 @@ Cell counts per level are estimates until the first synthesis. ``SLICE_WIDTH`` i
    * - Level
      - Estimate (cells)
      - Cell limit
-     - Measured (cells)
+     - Synthesized (cells)
+     - Flops
    * - ``otl_lane``, each, with 5 SRAMs
      - 19,000
      - 38,000
-     - not yet synthesized
+     - 11,414
+     - 2,307
    * - ``otl_xbar`` at width 32
      - 21,000
      - 42,000
-     - not yet synthesized
-   * - ``otlrx`` own cells
+     - 22,308
+     - 4,230
+   * - ``otlrx`` own cells, with the deskew controller
      - 11,000
      - 22,000
-     - not yet synthesized
+     - 14,103
+     - 2,597
    * - Total (4 lanes, crossbar, top)
      - 108,000
      -
-     - not yet synthesized
+     - 82,067
+     - 16,055
+
+The corrected planned sizes are therefore about 11,500 cells for a lane, 22,500 for the crossbar and 14,000 for the top, 82,000 in all. The lane is 40% under its estimate because the FAS search compares single bytes at each of the 8 offsets and carries a run length, instead of eight 32-bit compares, and because the FIFO and buffers hold fewer flops than estimated. The top is 28% over, mostly in 68 event counters and 20 loss-of-frame timers that stay on the ungated clock. Nothing was padded or cut to reach a number.
 
 The flip-flop estimates behind the scan chain counts are:
 
@@ -254,6 +261,69 @@ Utilization and outline at an estimated 0.11 um2 per cell:
      - 50.1% (50% is the target)
 
 The outline is recomputed from the first synthesis and fixed at RTL freeze. It is a rectangle twice as wide as tall: four lanes side by side set the width, and a lane plus the crossbar row set the height. With the estimated cell areas, lanes grown to hold 54% come to about 83 x 110 um, and the die to about 339 x 168 um. The box drawn above is the smaller first sketch.
+
+The synthesized areas (lane 1,472 um2, crossbar 3,161 um2, top 1,919 um2 of standard cells) set the outline that the flow uses (``flow/floorplan.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Box (um)
+     - Start utilization
+   * - ``otl_lane``
+     - 80.352 x 97.200
+     - 54.2%, counting the SRAM row with its channels and keep-outs
+   * - ``otl_xbar``
+     - 110.592 x 60.480 (core 1.86:1)
+     - 50.0%
+   * - ``otlrx`` die
+     - 329.184 x 164.160 (2.005:1)
+     - the top band holds its cells at 13%
+
+The crossbar at 50% and no more than twice as long as wide needs about 60 um of height, and the die at 2:1 then sets the lane width. Lanes sit 1.7 um apart, and lanes 2 and 3 sit 4.2 um below the crossbar, so no plain channel comes near the 12 um limit. This outline is the one to fix at RTL freeze.
+
+Partition budgets
+-----------------
+
+Every partition output comes from a flop, and every core-domain input is registered once inside the partition, except ``rst_n``, ``gate_en`` and ``scan_en``. Budgets count from the mean clock arrival at the registers. The usable core period is 888.9 - 27 = 861.9 ps, and every minimum delay is 0. The same budgets hold in all four lane placements, because the top's wiring share covers the longest hop, from lane 0 to the crossbar's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top
+     - Partition
+     - Partition SDC
+   * - lane flop to crossbar input register
+     - 418 ps of wiring
+     - lane 202 ps, crossbar 242 ps
+     - lane output 660 ps, crossbar input 620 ps
+   * - read command, row command, lane map, ``gate_en``
+     - 600 ps
+     - 262 ps
+     - input 600 ps
+   * - ``rst_n`` into the partitions
+     - 200 ps, from a register beside each partition's pins
+     - 662 ps
+     - input 200 ps
+   * - lane status to the top's registers
+     - as the slices
+     - 202 ps
+     - output 660 ps
+   * - crossbar ``out_*`` to the die pins
+     - 60 ps, then 400 ps outside
+     - 402 ps
+     - output 460 ps
+   * - SerDes inputs into a lane, against the ``rx_clk`` pin
+     - 500 ps outside, 50 ps of wiring
+     - the rest of 1430.6 - 43 ps
+     - input 550 ps
+   * - scan ports in func and in shift
+     - 100 ps and 3,000 ps
+     - 300 ps and 1,000 ps of wiring
+     - 400 ps and 4,000 ps
+
+The reset moved from an even split to 200/662 ps because it reaches every flop inside a partition without a register, and 412 ps inside the lane failed by 55 ps before wiring. After the first placement the hops between partitions have 470 to 620 ps of slack at the top.
 
 Routing and power:
 
