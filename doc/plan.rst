@@ -195,15 +195,15 @@ The first synthesis of each level (``make synth``, at SS, before scan and repair
    * - ``otlrx`` own cells, with the deskew controller
      - 11,000
      - 22,000
-     - 14,103
-     - 2,597
+     - 14,675
+     - 2,680
    * - Total (4 lanes, crossbar, top)
      - 108,000
      -
-     - 82,067
-     - 16,055
+     - 82,639
+     - 16,138
 
-The corrected planned sizes are therefore about 11,500 cells for a lane, 22,500 for the crossbar and 14,000 for the top, 82,000 in all. The lane is 40% under its estimate because the FAS search compares single bytes at each of the 8 offsets and carries a run length, instead of eight 32-bit compares, and because the FIFO and buffers hold fewer flops than estimated. The top is 28% over, mostly in 68 event counters and 20 loss-of-frame timers that stay on the ungated clock. Nothing was padded or cut to reach a number.
+The corrected planned sizes are therefore about 11,500 cells for a lane, 22,500 for the crossbar and 14,700 for the top, 82,600 in all. The lane is 40% under its estimate because the FAS search compares single bytes at each of the 8 offsets and carries a run length, instead of eight 32-bit compares, and because the FIFO and buffers hold fewer flops than estimated. The top is 33% over, mostly in 68 event counters and 20 loss-of-frame timers that stay on the ungated clock. Nothing was padded or cut to reach a number.
 
 The flip-flop estimates behind the scan chain counts are:
 
