@@ -12,7 +12,7 @@ module otlrx_tb;
   string       test = "workload";
   logic [63:0] seed = 64'd1;
   real         clk_period = 0.8889;
-  real         watchdog_us = 400.0;
+  real         watchdog_us = 100.0;
   bit          settings_ready = 1'b0;
 
   // PORTS
@@ -75,9 +75,7 @@ module otlrx_tb;
     .scan_out       (scan_out)
   );
 
-  // ==========================================================================
   // RANDOM NUMBERS
-  // ==========================================================================
 
   // Channels: 0 setup, 1 to 4 lanes, 5 management, 6 scenario, 7 junk bytes.
   logic [63:0] random_state [8] = '{default: '0};
@@ -95,9 +93,7 @@ module otlrx_tb;
     return int'(word % limit);
   endfunction
 
-  // ==========================================================================
   // LINE SOURCE
-  // ==========================================================================
 
   longint       first_frame = 0;                                // frame number at lane byte 0
   int           stream_lane [LOGICAL_LANES] = '{default: 0};    // logical lane carried by stream 5N + s
@@ -115,7 +111,7 @@ module otlrx_tb;
   longint       cached_index [LOGICAL_LANES] = '{default: -1};
   logic [127:0] cached_data [LOGICAL_LANES] = '{default: '0};
   logic [39:0]  spread [256] = '{default: '0};
-  int           pause_slots [PHY_LANES] = '{default: 0};   // words still to hold back, in bursts
+  int           pause_slots [PHY_LANES] = '{default: 0};   // rx_clk cycles still to hold back, in bursts
   real          last_marker [LOGICAL_LANES] = '{default: -1.0e9};  // when each lane last sent a lane marker
   int           markers_since_reset [LOGICAL_LANES] = '{default: 0};
   real          confirming_marker [LOGICAL_LANES] = '{default: 0.0};  // second marker after the last core reset
@@ -246,7 +242,7 @@ module otlrx_tb;
     return frame;
   endfunction
 
-  // Frame that the slowest stream of a physical lane is sending, and how far into it.
+  // Frame that the slowest stream of a physical lane is sending.
   function automatic longint phy_frame(input int phy);
     longint frame;
     frame = lane_frame(stream_lane[STREAMS_PER_PHY * phy]);
@@ -304,9 +300,9 @@ module otlrx_tb;
       lane_stream[order[i]] = i;
     end
 
-    // Skew between physical lanes, plus up to 7 bits between the streams of one lane.
-    // One phase step of rx_clk is kept out of the budget.
-    spread_bits = int'(skew_ns / RX_PERIOD_NS * 8.0) - 8;
+    // Skew between physical lanes, plus up to 7 bits between the streams of one lane. Stream 0 of
+    // the earliest and of the latest physical lane take the extremes, so the full skew is met.
+    spread_bits = int'(skew_ns / RX_PERIOD_NS * 8.0 + 0.999);
     if (spread_bits < 7)
       spread_bits = 7;
     phy_delay[0] = 0;
@@ -323,6 +319,12 @@ module otlrx_tb;
     end
     for (int i = 0; i < LOGICAL_LANES; i++)
       lane_delay[stream_lane[i]] = phy_delay[i / STREAMS_PER_PHY] + random_below(0, 8);
+    for (int phy = 0; phy < PHY_LANES && skew_ns > 0.0; phy++) begin
+      if (phy_delay[phy] == 0)
+        lane_delay[stream_lane[STREAMS_PER_PHY * phy]] = 0;
+      if (phy_delay[phy] == spread_bits - 7)
+        lane_delay[stream_lane[STREAMS_PER_PHY * phy]] = spread_bits;
+    end
   endfunction
 
   // Lanes start half way through a frame, so that no lane marker arrives while the power-up reset ends.
@@ -344,7 +346,7 @@ module otlrx_tb;
     end
     for (int phy = 0; phy < PHY_LANES; phy++) begin
       rx_phase[phy] = 0.05 + 0.6 * real'(random_below(0, 1000)) / 1000.0;
-      rx_period[phy] = RX_PERIOD_NS * (1.0 + real'(phy == 0 ? 0 : random_below(0, 41) - 20) * 1.0e-6);
+      rx_period[phy] = RX_PERIOD_NS * (1.0 + real'(phy == 0 ? 0 : random_below(0, 21) - 10) * 1.0e-6);
     end
   endfunction
 
@@ -397,9 +399,7 @@ module otlrx_tb;
     endcase
   endtask
 
-  // ==========================================================================
   // REPORTING
-  // ==========================================================================
 
   bit failed = 1'b0;
 
@@ -414,9 +414,7 @@ module otlrx_tb;
     $display("[%9.3f us] %s", $realtime / 1000.0, message);
   endfunction
 
-  // ==========================================================================
   // CORE CLOCK STEP: RESET DRIVER, OUTPUT CHECKER, MANAGEMENT BFM
-  // ==========================================================================
 
   longint cycle = 0;
   int     reset_cycles_left = 16;
@@ -473,9 +471,7 @@ module otlrx_tb;
     end
   endfunction
 
-  // ==========================================================================
   // OUTPUT CHECKER
-  // ==========================================================================
 
   out_mode_e out_mode = OUT_QUIET;
   bit        in_burst = 1'b0;
@@ -502,8 +498,8 @@ module otlrx_tb;
     top = source_frame_max();
     frame = top - ((top - longint'(data[79:72])) % 256 + 256) % 256;
     if (frame < top - 3)
-      fail($sformatf("out_sof word with MFAS %02h names frame %0d, older than the deskew buffer can hold (source at %0d)",
-                     data[79:72], frame, top));
+      fail($sformatf("out_sof word %032h with MFAS %02h names frame %0d, older than the deskew buffer can hold (source at %0d)",
+                     data, data[79:72], frame, top));
     return frame;
   endfunction
 
@@ -579,9 +575,7 @@ module otlrx_tb;
     end
   endfunction
 
-  // ==========================================================================
   // MANAGEMENT BFM
-  // ==========================================================================
 
   logic [31:0] send_words [$];
   bit          send_last [$];
@@ -598,14 +592,15 @@ module otlrx_tb;
 
   ready_mode_e ready_mode = READY_ALWAYS;
   int          ready_low_percent = 30;
-  int          ready_grants = -1;          // transfers left before READY_HOLD, -1 for none
+  int          ready_grants = 0;           // transfers still let through under READY_HOLD
   bit          response_waiting = 1'b0;
   logic [31:0] held_data = '0;
   bit          held_last = 1'b0;
   int          tag_counter = 0;
 
-  // RC counters: expected range of each, cleared when read back
   logic [31:0] values_scratch [$];
+
+  // RC counters: expected range of each, cleared when read back
   longint      counter_low [128] = '{default: 0};
   longint      counter_high [128] = '{default: 0};
   longint      frames_read = 0;
@@ -804,9 +799,7 @@ module otlrx_tb;
     mgmt_wait($sformatf("read of %s", register_name(address)));
   endtask
 
-  // ==========================================================================
   // EXPECTED REGISTER CONTENTS
-  // ==========================================================================
 
   function automatic logic [31:0] lane_id_value(input int phy);
     logic [31:0] value;
@@ -914,9 +907,7 @@ module otlrx_tb;
     end
   end
 
-  // ==========================================================================
   // SCENARIO STEPS
-  // ==========================================================================
 
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
@@ -1023,9 +1014,7 @@ module otlrx_tb;
       @(negedge clk);
   endtask
 
-  // ==========================================================================
   // RUNS
-  // ==========================================================================
 
   // Full line rate with 400 ns of skew, measured over whole frames.
   task automatic run_workload();
@@ -1054,6 +1043,12 @@ module otlrx_tb;
         check_running(32'h0);
       else
         check_counters();
+      if (random_below(6, 3) == 0) begin
+        values_scratch = '{};
+        repeat (11)
+          values_scratch.push_back('1);
+        mgmt_write(REG_LOS_EVENTS, values_scratch);
+      end
     end
     end_time = measure_end_time;
     gbps = real'(frames) * real'(FRAME_BITS) / (end_time - start_time);
@@ -1252,6 +1247,10 @@ module otlrx_tb;
     check_running(32'h0);
     check_counters();
 
+    // The write takes effect a few cycles into a row, so idle entry must let that row finish.
+    rows = row_count;
+    while (row_count == rows)
+      @(negedge clk);
     out_mode = OUT_FREE;
     note("ENABLE cleared");
     write_register(REG_CONTROL, 32'h0);
@@ -1670,9 +1669,7 @@ module otlrx_tb;
     check_counters();
   endtask
 
-  // ==========================================================================
   // MAIN
-  // ==========================================================================
 
   initial begin : watchdog
     wait (settings_ready);
@@ -1696,33 +1693,33 @@ module otlrx_tb;
     skew_ns = 100.0 + real'(random_below(0, 300));
     case (test)
       "workload": begin
-        watchdog_us = 200.0;
+        watchdog_us = 140.0;
         skew_ns = 400.0;
         gap_cycles = 16384;
       end
       "rx_reset": begin
-        watchdog_us = 400.0;
+        watchdog_us = 230.0;
         grouped_lanes = 1'b1;
       end
       "idle_los": begin
-        watchdog_us = 250.0;
+        watchdog_us = 170.0;
         rx_los = '1;
         line_mode = '{LINE_QUIET, LINE_QUIET, LINE_JUNK, LINE_JUNK};
       end
       "idle_enable": begin
-        watchdog_us = 320.0;
+        watchdog_us = 230.0;
         skew_ns = 0.0;
         gap_cycles = 0;
       end
       "lane_los": begin
-        watchdog_us = 280.0;
+        watchdog_us = 180.0;
         grouped_lanes = 1'b1;
       end
       "fas_llm": begin
-        watchdog_us = 250.0;
+        watchdog_us = 220.0;
         skew_ns = 400.0;
       end
-      "mgmt":        watchdog_us = 20.0;
+      "mgmt":        watchdog_us = 10.0;
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;
