@@ -39,26 +39,33 @@
   "bench": {
     "top": "otlrx_tb",
     "files": [
+      "rtl/otl_counter.sv",
+      "rtl/otl_deskew.sv",
+      "rtl/otl_idle.sv",
+      "rtl/otl_mgmt.sv",
+      "rtl/otl_regs.sv",
+      "rtl/otl_reset.sv",
+      "rtl/otl_skid.sv",
+      "rtl/otl_xbar.sv",
       "rtl/otl_xbar_control.sv",
+      "rtl/otl_xbar_rowbuf.sv",
       "rtl/otl_xbar_select.sv",
       "rtl/otl_xbar_slice.sv",
-      "rtl/otl_xbar_rowbuf.sv",
-      "rtl/otl_xbar.sv",
-      "rtl/otl_reset.sv",
-      "rtl/otl_idle.sv",
-      "rtl/otl_skid.sv",
-      "rtl/otl_mgmt.sv",
-      "rtl/otl_counter.sv",
-      "rtl/otl_regs.sv",
-      "rtl/otl_deskew.sv",
       "rtl/otlrx.sv",
+      "tb/otlrx_tb_pkg.sv",
       "tb/otlrx_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rx_reset",
+      "+test=idle_los",
+      "+test=idle_enable",
+      "+test=lane_los",
+      "+test=fas_llm",
+      "+test=mgmt"
     ],
     "instance": "dut.u_lane0"
   },

@@ -26,28 +26,35 @@
   "bench": {
     "top": "otlrx_tb",
     "files": [
-      "rtl/otl_sync.sv",
-      "rtl/otl_sram_64x64.sv",
-      "rtl/otl_cdc_fifo.sv",
       "rtl/otl_aligner.sv",
-      "rtl/otl_writer.sv",
-      "rtl/otl_reader.sv",
-      "rtl/otl_lane.sv",
-      "rtl/otl_reset.sv",
-      "rtl/otl_idle.sv",
-      "rtl/otl_skid.sv",
-      "rtl/otl_mgmt.sv",
+      "rtl/otl_cdc_fifo.sv",
       "rtl/otl_counter.sv",
-      "rtl/otl_regs.sv",
       "rtl/otl_deskew.sv",
+      "rtl/otl_idle.sv",
+      "rtl/otl_lane.sv",
+      "rtl/otl_mgmt.sv",
+      "rtl/otl_reader.sv",
+      "rtl/otl_regs.sv",
+      "rtl/otl_reset.sv",
+      "rtl/otl_skid.sv",
+      "rtl/otl_sram_64x64.sv",
+      "rtl/otl_sync.sv",
+      "rtl/otl_writer.sv",
       "rtl/otlrx.sv",
+      "tb/otlrx_tb_pkg.sv",
       "tb/otlrx_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rx_reset",
+      "+test=idle_los",
+      "+test=idle_enable",
+      "+test=lane_los",
+      "+test=fas_llm",
+      "+test=mgmt"
     ],
     "instance": "dut.u_xbar"
   },
