@@ -134,7 +134,7 @@ All outputs come from flops. The inputs ``in_frame``, ``lane_id``, ``avail`` and
    * - ``port_enable``
      - in
      - 1
-     - ``CONTROL.ENABLE``, used only for counting
+     - ``CONTROL.ENABLE``, held low from its fall until the port has left idle, used only for counting
    * - ``stop_req``
      - in
      - 1
@@ -163,10 +163,11 @@ All outputs come from flops. The inputs ``in_frame``, ``lane_id``, ``avail`` and
 What the lanes must guarantee
 -----------------------------
 
-The controller relies on three things that the lane partition has to keep:
+The controller relies on four things that the lane partition has to keep:
 
 - Flags for a new ``rd_pos`` are valid 3 cycles after it changes at the lane ports, and the P behind a flag is never older than the ``rd_pos`` it was computed with.
 - ``avail`` counts only words that a read sampled at a later edge returns. If the buffer write takes effect after P moves, the threshold must include that delay.
+- A stream's flags are never computed from a P that was counted from another lane ID than the one it reports. After an ID change in frame, ``avail`` and ``overrun`` stay low until the FAS word of the new ID has set P.
 - A stream writes at most one buffer word in 8 cycles (a word is 8 bytes of one stream and the FIFO pops at most one 40-bit word a cycle). Between the sample of P behind a flag and the second read of a row the lane can then write at most one word, and the overrun threshold leaves three.
 
 Model checking

@@ -59,11 +59,14 @@ module otl_writer
   logic                     word_done;
 
   logic [POS_BITS-1:0]      write_pos;
+  logic [LANE_ID_BITS-1:0]  write_id;         // lane ID that write_pos was counted from
   logic [POS_BITS-1:0]      position;         // P, words in the buffer
   logic [BUF_ADDR_BITS-1:0] address;          // P mod 60
+  logic [LANE_ID_BITS-1:0]  position_id;      // lane ID that P was counted from
   logic                     position_valid;
 
   logic signed [POS_BITS:0] difference;
+  logic [LANE_ID_BITS-1:0]  difference_id;
   logic                     difference_valid;
 
   // WORD ASSEMBLY
@@ -97,9 +100,11 @@ module otl_writer
     if (fas_word) begin
       write_pos  <= POS_BITS'(lane_id * FRAME_WORDS);
       write_addr <= frame_addr(lane_id);
+      write_id   <= lane_id;
     end else begin
       write_pos  <= position;
       write_addr <= address;
+      write_id   <= position_id;
     end
   end
 
@@ -119,6 +124,7 @@ module otl_writer
       end else begin
         address <= write_addr + 1'b1;
       end
+      position_id <= write_id;
     end
   end
 
@@ -143,16 +149,25 @@ module otl_writer
   end
 
   always_ff @(posedge clk) begin
-    difference <= {1'b0, position} - {1'b0, read_pos};
+    difference    <= {1'b0, position} - {1'b0, read_pos};
+    difference_id <= position_id;
   end
+
+  // A lane ID that changes in frame reaches the lane port at once, but P
+  // follows only at the next FAS word write. Both flags stay low while P
+  // was counted from another ID, so the controller never sees the new ID
+  // with flags of the old P.
+  logic id_current;
+
+  assign id_current = difference_valid & in_frame & (difference_id == lane_id);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       avail   <= 1'b0;
       overrun <= 1'b0;
     end else begin
-      avail   <= difference_valid & in_frame & in_window(difference, AVAIL_LOW);
-      overrun <= difference_valid & in_frame & in_window(difference, OVERRUN_LOW);
+      avail   <= id_current & in_window(difference, AVAIL_LOW);
+      overrun <= id_current & in_window(difference, OVERRUN_LOW);
     end
   end
 
