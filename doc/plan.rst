@@ -185,8 +185,8 @@ The first synthesis of each level (``make synth``, at SS, before scan and repair
    * - ``otl_lane``, each, with 5 SRAMs
      - 19,000
      - 38,000
-     - 11,414
-     - 2,307
+     - 11,719
+     - 2,382
    * - ``otl_xbar`` at width 32
      - 21,000
      - 42,000
@@ -200,10 +200,10 @@ The first synthesis of each level (``make synth``, at SS, before scan and repair
    * - Total (4 lanes, crossbar, top)
      - 108,000
      -
-     - 82,639
-     - 16,138
+     - 83,859
+     - 16,438
 
-The corrected planned sizes are therefore about 11,500 cells for a lane, 22,500 for the crossbar and 14,700 for the top, 82,600 in all. The lane is 40% under its estimate because the FAS search compares single bytes at each of the 8 offsets and carries a run length, instead of eight 32-bit compares, and because the FIFO and buffers hold fewer flops than estimated. The top is 33% over, mostly in 68 event counters and 20 loss-of-frame timers that stay on the ungated clock. Nothing was padded or cut to reach a number.
+The corrected planned sizes are therefore about 11,700 cells for a lane, 22,300 for the crossbar and 14,700 for the top, 83,900 in all. The lane is 38% under its estimate because the FAS search compares single bytes at each of the 8 offsets and carries a run length, instead of eight 32-bit compares, and because the FIFO and buffers hold fewer flops than estimated. The top is 33% over, mostly in 68 event counters and 20 loss-of-frame timers that stay on the ungated clock. Nothing was padded or cut to reach a number.
 
 The flip-flop estimates behind the scan chain counts are:
 

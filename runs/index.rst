@@ -56,3 +56,13 @@ Every run at 4 threads, SS corner (0.63 V, 100 C), func mode, 5% derates, locked
      - not run
      - 40,342 with partitions
      - ``top_register_timing.rst``
+   * - writer flag fix
+     - ``otl_lane``
+     - placement
+     - +20.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,719 cells
+     - this table

@@ -10,14 +10,14 @@ The design is **not signed off**. It has been taken through placement at every l
 
 ## Targets and results
 
-Figures from commits 9cc21a3 to f4b79b8, each with the run that made it. Timing is at SS (0.63 V, 100 C) with 5% derates and the locked uncertainty, ideal clocks, after placement. The SRAM has a typical-only model, so every figure through an SRAM path is an estimate.
+Figures from commits 9cc21a3 to 114c738, each with the run that made it. Timing is at SS (0.63 V, 100 C) with 5% derates and the locked uncertainty, ideal clocks, after placement. The SRAM has a typical-only model, so every figure through an SRAM path is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Line rate, sustained workload with 400 ns of skew | at least 111.8 Gb/s | 111.85 Gb/s, every frame bit-exact | `signoff run signoff/otlrx.toml --only bench`, run `test=workload` |
-| Core clock | 888.9 ps | worst slack after placement: lane -8.0 ps, crossbar +162.8 ps, top +27.7 ps | `make place-otlrx` at f4b79b8, `runs/index.rst` |
+| Core clock | 888.9 ps | worst slack after placement: lane +20.5 ps, crossbar +162.8 ps, top +27.7 ps | `make place-otlrx` at f4b79b8, `runs/index.rst` |
 | Latency, buffer read to first output word | at most 6 cycles | 6 cycles at `SLICE_WIDTH` 32 (RTL assertion in `otlrx`) | every bench run |
-| Cells, lane with 5 SRAMs | planned 19,000 | 11,414 | `make synth-otl_lane` |
+| Cells, lane with 5 SRAMs | planned 19,000 | 11,719 | `make synth-otl_lane` |
 | Cells, crossbar | planned 21,000 | 22,308 at width 32 | `make synth-otl_xbar` |
 | Cells, top's own logic | planned 11,000 | 14,675 with the deskew controller | `make synth-otlrx` |
 | Lane utilization at start | 54% | 54.2% (80.352 x 97.200 um) | `make floorplan-otl_lane` |
