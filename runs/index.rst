@@ -64,5 +64,5 @@ Every run at 4 threads, SS corner (0.63 V, 100 C), func mode, 5% derates, locked
      - not run
      - not run
      - not run
-     - 11,719 cells
+     - 2963
      - this table
