@@ -77,9 +77,15 @@ module otl_writer
   // The word register feeds the buffer directly. Byte 0 of the next word
   // can arrive on the edge at which the buffer captures this one, and the
   // buffer then still samples the old byte.
+  //
+  // Each byte has its own enable and a constant select. Yosys turns a
+  // variable part-select write into a shift that its Verilog output gives
+  // as a select at a negative base, and Verilator reads that as base 0.
   always_ff @(posedge clk) begin
-    if (byte_valid) begin
-      word[8 * (7 - byte_index) +: 8] <= stored_byte;
+    for (int b = 0; b < 8; b++) begin
+      if (byte_valid && byte_index == 3'(b)) begin
+        word[8 * (7 - b) +: 8] <= stored_byte;
+      end
     end
   end
 
