@@ -1,7 +1,7 @@
 Test plan
 =========
 
-The top-level testbench ``otlrx_tb`` drives ``otlrx`` only at its ports and is written from the interface specification and the deskew note. It builds an OTU4 stream of its own (FAS, MFAS counting frames, the rest from a seeded generator), distributes it over 20 logical lanes as ITU-T G.709 Annex C describes, delays each logical lane by its own number of bits, and bit-interleaves five lanes onto each physical lane in a random order. Every lane clock runs at the locked 1.4306 ns with its own phase and an offset of up to 10 ppm. The core clock takes ``+period_ns``.
+The top-level testbench ``otlrx_tb`` drives ``otlrx`` only at its ports and is written from the interface specification and the deskew note. It builds an OTU4 stream of its own (FAS, MFAS counting frames, the rest from a seeded generator), distributes it over 20 logical lanes as ITU-T G.709 Annex C describes, delays each logical lane by its own number of bits, and bit-interleaves five lanes onto each physical lane in a random order. Every lane clock runs at the locked 1.4306 ns with its own phase and an offset of up to 10 ppm. The core clock takes ``+period_ns``. The bit offset of stream i is (i + b) mod 8, with b from 0 to 5 in the order of the runs below, so the six aligning runs together put every stream at six of the eight offsets.
 
 Each run is one ``+test=`` value. A run prints ``BENCH PASS`` as its last line or stops at the first ``BENCH FAIL``, and a watchdog ends it after a fixed simulated time.
 
@@ -30,8 +30,8 @@ Runs
      - Checked
      - Covers
    * - ``workload``
-     - 400 ns between the earliest and the latest logical lane, random lane order and bit offsets, one ``rx_validN`` gap in 16,384 cycles. Management reads under random back-pressure, and writes of all ones to the counters.
-     - 32 whole frames at full line rate, ``FIGURE line_gbps`` over them (goal 111.8). ``STATUS``, ``IN_FRAME``, ``LANE_ID0`` to ``LANE_ID3`` against the lane order sent, every counter zero.
+     - 400 ns between the earliest and the latest logical lane, random lane order, one ``rx_validN`` gap in 16,384 cycles. One lane marker of 240 or more on every lane before the measurement. Management reads under random back-pressure, and writes of all ones to the counters.
+     - 32 whole frames at full line rate, ``FIGURE line_gbps`` over them (goal 111.8). ``STATUS``, ``IN_FRAME``, ``LANE_ID0`` to ``LANE_ID3`` against the lane order sent, one ``LLM_MISMATCHES`` per stream and every other counter zero.
      - DR-5, DR-6, DR-7; receive lanes, output stream
    * - ``rx_reset``
      - Five consecutive lane IDs on each physical lane. Each ``rx_rst_nN`` pulsed alone for 4 cycles in mid-traffic, two lanes per realignment, with a management read in the first core cycle after each pulse.
@@ -50,11 +50,11 @@ Runs
      - ``STATUS.LOS``, ``IN_FRAME`` and the ``LOF`` time of each lane, ``LOS_EVENTS``, ``OOF_EVENTS``, a single ``LOSS_OF_ALIGNMENT``, and no row until the lanes realign. With the lane ahead, the output stops after the row in progress, ``OVERRUNS`` counts each attempt and no word leaves until the lead is taken back.
      - DR-4, DR-5; framing (no word for 64 cycles), deskew scenario 2
    * - ``fas_llm``
-     - 400 ns of skew. FAS damaged on one lane at five FAS positions in a row and on another at four positions with a good one between. LLM of another lane ID twice on a third lane, then its own twice. Unrepeated markers on a fourth (another ID, 240 or more, another ID).
-     - Single misses and mismatches keep the port running, and damaged FAS bytes leave the port as received. The new ID is taken from two equal markers, with one ``LOSS_OF_ALIGNMENT`` and no output until the ID comes back and the port realigns. The fifth miss in a row takes the lane out of frame. ``FAS_ERRORS``, ``LLM_MISMATCHES``, ``OOF_EVENTS`` and ``LANE_ID`` exact.
+     - 400 ns of skew. FAS damaged on one lane at five FAS positions in a row and on another at four positions with a good one between. LLM of another lane ID twice on a third lane, then its own twice. Unrepeated markers on a fourth (another ID, 240 or more, another ID). One marker of 240 or more on each of the other sixteen lanes, whose value mod 20 is the lane's own ID where it can be.
+     - Single misses and mismatches keep the port running, and damaged FAS bytes leave the port as received. The new ID is taken from two equal markers, with one ``LOSS_OF_ALIGNMENT`` and no output until the ID comes back and the port realigns. The fifth miss in a row takes the lane out of frame. ``FAS_ERRORS``, ``LLM_MISMATCHES`` of every stream, ``OOF_EVENTS`` and ``LANE_ID`` exact.
      - framing of each logical lane, deskew scenario 1
    * - ``mgmt``
-     - Reads of every address, writes of all ones everywhere, write and read pairs in successive packets, each error status at its boundaries, responses held back, a core reset inside a request and inside a response. ``rx_losN`` pulses on two lanes while ``LOS_EVENTS`` is read back to back. One lane clock at 0.5 ns for 200 cycles.
+     - Reads of every address, writes of all ones everywhere, write and read pairs in successive packets, each error status at its boundaries, reads with data words right after a refused header, responses held back, a core reset inside a request and inside a response. ``rx_losN`` pulses on two lanes while ``LOS_EVENTS`` is read back to back. One lane clock at 0.5 ns for 200 cycles.
      - Register reset values and access types, unused addresses read 0, the header-alone responses, partial writes for status 4, ``mgmt_in_ready`` dropping while responses wait, no word of a packet cut by reset. The ``LOS_EVENTS`` reads sum to the edges sent, even where a read meets an edge. ``FIFO_OVERFLOWS`` counts the dropped words.
      - management packets, registers, where requests meet
 
@@ -74,4 +74,4 @@ Not covered
 - The two further scenarios of the deskew note. An exchange of lane markers between two lanes leaves output that the bench cannot predict bit for bit, and a sweep of ``rx_losN`` over 26 cycles needs 26 realignments. Every loss of alignment in the runs above already checks that the last row is complete.
 - A request header with more than one fault, whose status the specification leaves open.
 
-All runs together take about 33 s of processor time on the RTL, against the 40 s that gate-level simulation and mutants allow.
+All runs together take about 35 s of processor time on the RTL, against the 40 s that gate-level simulation and mutants allow.

@@ -13,6 +13,7 @@ module otlrx_tb;
   logic [63:0] seed = 64'd1;
   real         clk_period = 0.8889;
   real         watchdog_us = 100.0;
+  int          offset_base = 0;
   bit          settings_ready = 1'b0;
 
   // PORTS
@@ -317,8 +318,13 @@ module otlrx_tb;
       phy_delay[phy] = phy_delay[pick];
       phy_delay[pick] = swap;
     end
-    for (int i = 0; i < LOGICAL_LANES; i++)
-      lane_delay[stream_lane[i]] = phy_delay[i / STREAMS_PER_PHY] + random_below(0, 8);
+    // The bit offset of stream i is (i + offset_base) mod 8, so the runs together put every stream
+    // at six of the eight offsets.
+    for (int i = 0; i < LOGICAL_LANES; i++) begin
+      void'(random_below(0, 8));
+      lane_delay[stream_lane[i]] = phy_delay[i / STREAMS_PER_PHY]
+                                 + (i + offset_base + 8 - phy_delay[i / STREAMS_PER_PHY] % 8) % 8;
+    end
     for (int phy = 0; phy < PHY_LANES && skew_ns > 0.0; phy++) begin
       if (phy_delay[phy] == 0)
         lane_delay[stream_lane[STREAMS_PER_PHY * phy]] = 0;
@@ -1020,6 +1026,7 @@ module otlrx_tb;
   task automatic run_workload();
     int     frames;
     longint first;
+    longint start;
     real    start_time;
     real    end_time;
     real    gbps;
@@ -1028,6 +1035,18 @@ module otlrx_tb;
     mgmt_wait("reset values");
     wait_realigned("after power-up", 80.0);
     wait_frames(2);
+    check_running(32'h0);
+    check_counters();
+
+    // One marker of 240 or more on every lane keeps the port running. Below lane 16 its value
+    // mod 20 is the lane's own ID.
+    start = source_frame_max() + 2;
+    for (int lane = 0; lane < LOGICAL_LANES; lane++) begin
+      llm_value[start + (lane - int'(start % LOGICAL_LANES) + LOGICAL_LANES) % LOGICAL_LANES] =
+        8'(LLM_MODULUS + (lane < 16 ? lane : random_below(6, 16)));
+      expect_events(REG_LLM_MISMATCHES + lane_stream[lane], 1);
+    end
+    wait_source_frame(start + LOGICAL_LANES + 1);
     check_running(32'h0);
     check_counters();
 
@@ -1457,6 +1476,13 @@ module otlrx_tb;
     llm_value[start + unrepeated - marked + (unrepeated < marked ? 20 : 0)] = 8'(repeat_other + 20 * random_below(6, 12));
     llm_value[start + unrepeated - marked + (unrepeated < marked ? 40 : 20)] = 8'(LLM_MODULUS + random_below(6, 16));
     llm_value[start + unrepeated - marked + (unrepeated < marked ? 60 : 40)] = 8'(repeat_other + 20 * random_below(6, 12));
+    // Every other lane sends one marker of 240 or more in the first period. Below lane 16 its value
+    // mod 20 is the lane's own ID.
+    for (int lane = 0; lane < LOGICAL_LANES; lane++)
+      if (lane != marked && lane != scattered && lane != missed && lane != unrepeated) begin
+        llm_value[start + (lane - marked + LOGICAL_LANES) % LOGICAL_LANES] = 8'(LLM_MODULUS + (lane < 16 ? lane : random_below(6, 16)));
+        expect_events(REG_LLM_MISMATCHES + lane_stream[lane], 1);
+      end
     expect_events(REG_LLM_MISMATCHES + lane_stream[marked], 4);
     expect_events(REG_LLM_MISMATCHES + lane_stream[unrepeated], 3);
     expect_events(REG_FAS_ERRORS + lane_stream[scattered], 4);
@@ -1576,6 +1602,11 @@ module otlrx_tb;
     mgmt_expect('h70, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, '{'1, '1, '1, '1, '1, '1, '1, '1, '1, '1, '1, '1, '1, '1, '1, '1});
     mgmt_expect(REG_LOF_TIME, '{LOF_TIME_RESET}, '{'1});
     mgmt_refuse('{header(OP_READ, next_tag(), 1, 0, REG_ID), 32'h555}, STATUS_LENGTH);
+    mgmt_refuse('{header(OP_READ, next_tag(), 1, 8'h01, REG_ID)}, STATUS_HEADER);
+    mgmt_refuse('{header(OP_READ, next_tag(), 2, 0, REG_CONTROL), 32'h5A5, 32'h5A6}, STATUS_LENGTH);
+    mgmt_refuse('{header(OP_READ, next_tag(), 0, 0, REG_ID), 32'h5A7}, STATUS_COUNT);
+    mgmt_refuse('{header(OP_READ, next_tag(), 1, 0, REG_CONTROL), 32'h5A8}, STATUS_LENGTH);
+    mgmt_expect(REG_CONTROL, '{32'h1}, '{'1});
     mgmt_refuse('{header(OP_WRITE, next_tag(), 2, 0, REG_LOF_TIME), 32'h666}, STATUS_LENGTH);
     mgmt_expect(REG_LOF_TIME, '{32'h666}, '{'1});
     mgmt_refuse('{header(OP_WRITE, next_tag(), 1, 0, REG_LOF_TIME), 32'h777, 32'h888, 32'h999}, STATUS_LENGTH);
@@ -1698,24 +1729,29 @@ module otlrx_tb;
         gap_cycles = 16384;
       end
       "rx_reset": begin
+        offset_base = 1;
         watchdog_us = 230.0;
         grouped_lanes = 1'b1;
       end
       "idle_los": begin
+        offset_base = 2;
         watchdog_us = 170.0;
         rx_los = '1;
         line_mode = '{LINE_QUIET, LINE_QUIET, LINE_JUNK, LINE_JUNK};
       end
       "idle_enable": begin
+        offset_base = 3;
         watchdog_us = 230.0;
         skew_ns = 0.0;
         gap_cycles = 0;
       end
       "lane_los": begin
+        offset_base = 4;
         watchdog_us = 180.0;
         grouped_lanes = 1'b1;
       end
       "fas_llm": begin
+        offset_base = 5;
         watchdog_us = 220.0;
         skew_ns = 400.0;
       end
