@@ -10,12 +10,15 @@ The design is **not signed off**. It has been taken through placement at every l
 
 ## Targets and results
 
-Figures from commits 9cc21a3 to 114c738, each with the run that made it. Timing is at SS (0.63 V, 100 C) with 5% derates and the locked uncertainty, ideal clocks, after placement. The SRAM has a typical-only model, so every figure through an SRAM path is an estimate.
+Figures from commits 9cc21a3 to the README's own commit, each with the run that made it. Timing is at SS (0.63 V, 100 C) with 5% derates and the locked uncertainty, ideal clocks, after placement. The SRAM has a typical-only model, so every figure through an SRAM path is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Line rate, sustained workload with 400 ns of skew | at least 111.8 Gb/s | 111.85 Gb/s, every frame bit-exact | `signoff run signoff/otlrx.toml --only bench`, run `test=workload` |
 | Core clock | 888.9 ps | worst slack after placement: lane +20.5 ps, crossbar +162.8 ps, top +27.7 ps | `make place-otlrx` at f4b79b8, `runs/index.rst` |
+| Testbench, seven runs on the RTL | every run passes | all pass, 35 s of simulation in all | `signoff run signoff/otlrx.toml --only bench` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 22 of 30 (open, in `signoff/pending`), 15 of 20 | `make ci` |
+| Control outputs known after reset, four-state | no X or Z | none in 1,200 cycles, from power-up with all `rx_losN` high | `make xcheck` |
 | Latency, buffer read to first output word | at most 6 cycles | 6 cycles at `SLICE_WIDTH` 32 (RTL assertion in `otlrx`) | every bench run |
 | Cells, lane with 5 SRAMs | planned 19,000 | 11,719 | `make synth-otl_lane` |
 | Cells, crossbar | planned 21,000 | 22,308 at width 32 | `make synth-otl_xbar` |
