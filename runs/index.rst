@@ -66,3 +66,13 @@ Every run at 4 threads, SS corner (0.63 V, 100 C), func mode, 5% derates, locked
      - not run
      - 2963
      - this table
+   * - mutant baseline
+     - ``otlrx``
+     - RTL, mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutant_baseline.rst``
