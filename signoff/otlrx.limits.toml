@@ -38,7 +38,7 @@ uncertainty_ns = [0.008, 0.043]
 
 [[timing.port]]
 name = ["rx_data*", "rx_valid*", "rx_los*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.5]
 against = "pin"
 driver = "BUFx4_ASAP7_75t_L"
@@ -75,3 +75,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_gbps"
 min = 111.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 55461
