@@ -94,6 +94,48 @@ namespace eval scan_stitch {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
+  # A buffer beside a scan port, between the port and the chain. A scan
+  # input drove nothing when the ports were buffered, so the chain's first
+  # flop would hang on the pin.
+  proc buffer_port {bterm} {
+    variable block
+    set master [[ord::get_db] findMaster [lindex $::buffer_cell 0]]
+    set core [$block getCoreArea]
+    lassign [pin_centre $bterm] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _ name
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set outer [$bterm getNet]
+    set inner [odb::dbNet_create $block ${name}_buffered]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$outer getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $outer
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $outer
+      [$buffer findITerm Y] connect $inner
+    }
+  }
+
+  # True when a port's net reaches the chain only through a buffer.
+  proc port_buffered {bterm} {
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      return 0
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    return [expr {![$master isBlock] && [string match BUF* [$master getName]]}]
+  }
+
   # Flops in the order of a chain through one strip: bands of 2 um from south
   # to north, walked east and west in turn.
   proc serpentine {flops band} {
@@ -196,6 +238,7 @@ namespace eval scan_stitch {
     # STITCH
     file mkdir build/$level/reports
     set report [open build/$level/reports/3_place_scan_chains.rpt w]
+    set stitched {}
     puts $report [format "%-6s %-10s %6s  %-14s %-14s %s" chain domain length scan_in scan_out "first and last flop"]
     foreach pair $pairs chain $ordered {
       if {$chain eq ""} {
@@ -244,12 +287,25 @@ namespace eval scan_stitch {
         odb::dbNet_destroy $tie_net
       }
 
+      lappend stitched $pair
       set ends [lmap flop [list [lindex $flops 0] [lindex $flops end]] {string map {\\ {}} [$flop getName]}]
       puts $report [format "%-6d %-10s %6d  %-14s %-14s %s %s" $pair $domain [llength $flops] \
         [$in_port getName] [$out_port getName] {*}$ends]
     }
     close $report
     puts "scan stitch: [llength $ordered] chains in build/$level/reports/3_place_scan_chains.rpt"
+
+    # PORT BUFFERS
+    set buffered 0
+    foreach pair $stitched {
+      foreach bterm [list [lindex [dict get $heads $pair] 0] [lindex [dict get $tails $pair] 0]] {
+        if {[$bterm getNet] ne "NULL" && ![port_buffered $bterm]} {
+          buffer_port $bterm
+          incr buffered
+        }
+      }
+    }
+    puts "scan stitch: $buffered scan ports buffered after stitching"
 
     # SCAN ENABLE
     # The resizer leaves a net under case analysis alone, and the enable now

@@ -30,11 +30,6 @@ stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
 
 [[timing.port]]
-name = ["rx_data*", "rx_valid*", "rx_los*"]
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-
-[[timing.port]]
 name = ["out_*"]
 modes = ["shift"]
 output_ns = [0.0, 0.4]
@@ -44,12 +39,6 @@ name = ["mgmt_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.49]
 output_ns = [0.0, 0.49]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
 
 [[coverage.exclude]]
 module = "otl_idle"

@@ -59,15 +59,28 @@ set lane_outputs [get_ports {slice_data[*] in_frame[*] lane_id[*] avail[*] overr
 set_output_delay {*}$core -max 660 $lane_outputs
 set_output_delay {*}$core -min 0 $lane_outputs
 
-# SCAN (clk)
-# Static in functional operation. 100 ps at the top's pins and up to 300 ps
-# of top wiring from the west edge. scan_en is held by case analysis here,
-# and its delay serves the flow, which frees it so that the resizer buffers
-# the enable.
-set_input_delay {*}$core -max 400 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# SCAN
+# Static in functional operation. scan_en is held by case analysis here, and
+# its delay serves the flow, which frees it so that the resizer buffers the
+# enable. The chain ports sit on the clock of their chain (rx_clk for chains
+# 10 and 11), and shift mode times them.
+set core_chains {0 1 2 3 4 5 6 7 8 9}
+set rx_chains {10 11}
+set rx [at_mean_arrival rx_clk]
+set_input_delay {*}$core -max 400 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+foreach chain $core_chains {
+  set_input_delay {*}$core 0 [get_ports scan_in[$chain]]
+  set_output_delay {*}$core 0 [get_ports scan_out[$chain]]
+}
+foreach chain $rx_chains {
+  set_input_delay {*}$rx 0 [get_ports scan_in[$chain]]
+  set_output_delay {*}$rx 0 [get_ports scan_out[$chain]]
+}
+# scan_en is 0, so no flop takes its scan input.
+set_false_path -from [get_ports {scan_in[*]}]
+# The chain outputs carry nothing that the top reads outside shift.
+set_false_path -to [get_ports {scan_out[*]}]
 
 # ASYNCHRONOUS RESET
 # rx_rst_n is asynchronous at the pin and enters through a two-flop

@@ -30,12 +30,27 @@ set_max_fanout 32 [current_design]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# SCAN (clk)
+# SCAN
 # 3 ns at the top's pins and up to 1 ns of top wiring from the west edge.
-set_input_delay {*}$core -max 4000 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chains never mix clocks, and each chain's ports are timed on its own clock
+# (rx_clk for chains 10 and 11).
+set core_chains {0 1 2 3 4 5 6 7 8 9}
+set rx_chains {10 11}
+set rx [at_mean_arrival rx_clk]
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+foreach chain $core_chains {
+  set_input_delay {*}$core -max 4000 [get_ports scan_in[$chain]]
+  set_input_delay {*}$core -min 0 [get_ports scan_in[$chain]]
+  set_output_delay {*}$core -max 4000 [get_ports scan_out[$chain]]
+  set_output_delay {*}$core -min 0 [get_ports scan_out[$chain]]
+}
+foreach chain $rx_chains {
+  set_input_delay {*}$rx -max 4000 [get_ports scan_in[$chain]]
+  set_input_delay {*}$rx -min 0 [get_ports scan_in[$chain]]
+  set_output_delay {*}$rx -max 4000 [get_ports scan_out[$chain]]
+  set_output_delay {*}$rx -min 0 [get_ports scan_out[$chain]]
+}
 
 # FUNCTIONAL PORTS
 # The functional budgets stand, so that every port is timed in this mode too.
@@ -61,3 +76,15 @@ set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports rx_rst_n]
 # Asynchronous reset input, synchronized inside: no hold relation.
 set_false_path -hold -from [get_ports rx_rst_n]
+
+# CLOCK CROSSINGS
+# The tester runs both clocks from one source, but no chain crosses between
+# them, so a path from one clock to the other ends on a D input that captures
+# nothing while scan_en is 1. These paths keep the functional bound.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk]
+# Same crossings in the other direction.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rx_clk]
+# No chain crosses clocks, so no hold relation.
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk]
+# No chain crosses clocks, so no hold relation.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_clk]

@@ -55,11 +55,14 @@ set_output_delay {*}$core -max 460 [get_ports {out_data[*] out_valid out_sof}]
 set_output_delay {*}$core -min 0 [get_ports {out_data[*] out_valid out_sof}]
 
 # SCAN
-# Static in functional operation. 100 ps at the top's pins and up to 300 ps
-# of top wiring from the west edge. scan_en is held by case analysis here,
-# and its delay serves the flow, which frees it so that the resizer buffers
-# the enable.
-set_input_delay {*}$core -max 400 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Static in functional operation. scan_en is held by case analysis here, and
+# its delay serves the flow, which frees it so that the resizer buffers the
+# enable. Shift mode times the chain ports.
+set_input_delay {*}$core -max 400 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+# scan_en is 0, so no flop takes its scan input.
+set_false_path -from [get_ports {scan_in[*]}]
+# The chain outputs carry nothing that the top reads outside shift.
+set_false_path -to [get_ports {scan_out[*]}]

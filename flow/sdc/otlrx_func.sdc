@@ -48,14 +48,27 @@ set_input_delay {*}$core -min 0 $mgmt_inputs
 set_output_delay {*}$core -max 490 $mgmt_outputs
 set_output_delay {*}$core -min 0 $mgmt_outputs
 
-# SCAN (clk)
-# Static in functional operation, so a short budget serves. scan_en is held
-# by case analysis here, and its delay serves the flow, which frees it so
-# that the resizer buffers the enable.
-set_input_delay {*}$core -max 100 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# SCAN
+# Static in functional operation. scan_en is held by case analysis here, and
+# its delay serves the flow, which frees it so that the resizer buffers the
+# enable. Each chain's ports sit on the clock of its flops, and shift mode
+# times them. Chains 10 and 11 of each lane hold its rx_clk flops.
+set_input_delay {*}$core -max 100 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set rx_chain_lane [dict create 22 0 23 0 34 1 35 1 46 2 47 2 58 3 59 3]
+for {set chain 0} {$chain < 78} {incr chain} {
+  if {[dict exists $rx_chain_lane $chain]} {
+    set chain_clock [list -clock rx_clk[dict get $rx_chain_lane $chain]]
+  } else {
+    set chain_clock $core
+  }
+  set_input_delay {*}$chain_clock 0 [get_ports scan_in[$chain]]
+  set_output_delay {*}$chain_clock 0 [get_ports scan_out[$chain]]
+}
+# scan_en is 0, so no flop takes its scan input.
+set_false_path -from [get_ports {scan_in[*]}]
+# The chain outputs carry nothing that the chip reads outside shift.
+set_false_path -to [get_ports {scan_out[*]}]
 
 # ASYNCHRONOUS RESETS
 # rst_n is asynchronous at the pin and enters through the top's two-flop

@@ -29,18 +29,32 @@ set_max_fanout 32 [current_design]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# SCAN (clk)
-set_input_delay {*}$core -max 3000 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# SCAN
+# Each chain's ports are timed on the clock of its flops. Chains 10 and 11 of
+# each lane hold its rx_clk flops.
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set rx_chain_lane [dict create 22 0 23 0 34 1 35 1 46 2 47 2 58 3 59 3]
+for {set chain 0} {$chain < 78} {incr chain} {
+  if {[dict exists $rx_chain_lane $chain]} {
+    set chain_clock [at_mean_arrival rx_clk[dict get $rx_chain_lane $chain]]
+  } else {
+    set chain_clock $core
+  }
+  set_input_delay {*}$chain_clock -max 3000 [get_ports scan_in[$chain]]
+  set_input_delay {*}$chain_clock -min 0 [get_ports scan_in[$chain]]
+  set_output_delay {*}$chain_clock -max 3000 [get_ports scan_out[$chain]]
+  set_output_delay {*}$chain_clock -min 0 [get_ports scan_out[$chain]]
+}
 
 # FUNCTIONAL PORTS
 # The functional budgets stand, so that every port is timed in this mode too.
+# The SerDes inputs are timed against each lane clock at the pin, as in
+# functional mode.
 foreach lane {0 1 2 3} {
   set rx_inputs [get_ports "rx_data${lane}[*] rx_valid$lane rx_los$lane"]
-  set_input_delay {*}[at_mean_arrival rx_clk$lane] -max 500 $rx_inputs
-  set_input_delay {*}[at_mean_arrival rx_clk$lane] -min 0 $rx_inputs
+  set_input_delay -clock rx_clk$lane -max 500 $rx_inputs
+  set_input_delay -clock rx_clk$lane -min 0 $rx_inputs
 }
 
 set_output_delay {*}$core -max 400 [get_ports {out_data[*] out_valid out_sof}]
@@ -67,4 +81,20 @@ foreach lane {0 1 2 3} {
   set_max_delay 888.9 -ignore_clock_latency -from [get_ports rx_rst_n$lane]
   # Asynchronous reset input, synchronized inside: no hold relation.
   set_false_path -hold -from [get_ports rx_rst_n$lane]
+}
+
+# CLOCK CROSSINGS
+# The tester runs every clock from one source, but no chain crosses between
+# the core and a lane clock, so a path from one to the other ends on a D input
+# that captures nothing while scan_en is 1. These paths keep the functional
+# bound.
+foreach lane {0 1 2 3} {
+  # Loss of signal into the top's synchronizers.
+  set_max_delay 888.9 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks clk]
+  # No chain crosses clocks, so no hold relation.
+  set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks clk]
+  # Gate enable, reset and lane crossings into rx_clk.
+  set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rx_clk$lane]
+  # No chain crosses clocks, so no hold relation.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_clk$lane]
 }
