@@ -38,7 +38,7 @@ $(BUILD)/%/2_pdn.odb: $(BUILD)/%/2_pdn.hash
 $(PLACE_HASHES): $(BUILD)/%/3_place.hash: $(BUILD)/%/2_pdn.odb FORCE
 	$(call input_hash,$(filter-out FORCE,$^) flow/place.tcl flow/common.tcl flow/sdc/$*_func.sdc \
 	  $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl),level=$* threads=$(THREADS))
-$(BUILD)/otlrx/3_place.hash: $(call partition_libs,SS) $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/3_place.json)
+$(BUILD)/otlrx/3_place.hash: $(call partition_libs,SS) $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/3_place.json) flow/top_ports.tcl
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.hash
 	$(call run_openroad,$*,place,3_place)
@@ -69,7 +69,30 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.hash
 	$(call run_openroad,$*,route,5_route)
 	@grep -E '^(global route|route slack|detailed route|tns|Design area)' $(@D)/5_route.log
 
-$(FINAL_HASHES): $(BUILD)/%/6_final.hash: $(BUILD)/%/5_route.odb FORCE
+# ECO
+# The last violations are repaired on the routed database with extracted
+# parasitics, one mode a session: func first, then shift, whose scan paths
+# and scan_en the flow's functional constraints leave out.
+ECO_FUNC_HASHES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_eco_func.hash)
+ECO_HASHES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_eco.hash)
+
+$(ECO_FUNC_HASHES): $(BUILD)/%/5_eco_func.hash: $(BUILD)/%/5_route.odb FORCE
+	$(call input_hash,$(filter-out FORCE,$^) flow/eco.tcl flow/stage.tcl flow/common.tcl flow/sdc/$*_func.sdc,level=$* threads=$(THREADS))
+$(BUILD)/otlrx/5_eco_func.hash: $(foreach corner,SS FF,$(call partition_libs,$(corner)))
+
+$(BUILD)/%/5_eco_func.odb: $(BUILD)/%/5_eco_func.hash
+	$(call run_openroad,$*,eco,5_eco_func,MODE=func SOURCE_STAGE=5_route TARGET_STAGE=5_eco_func)
+	@grep -E '^eco ' $(@D)/5_eco_func.log
+
+$(ECO_HASHES): $(BUILD)/%/5_eco.hash: $(BUILD)/%/5_eco_func.odb FORCE
+	$(call input_hash,$(filter-out FORCE,$^) flow/eco.tcl flow/stage.tcl flow/common.tcl flow/sdc/$*_shift.sdc,level=$* threads=$(THREADS))
+$(BUILD)/otlrx/5_eco.hash: $(foreach corner,SS FF,$(call partition_libs,$(corner)))
+
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.hash
+	$(call run_openroad,$*,eco,5_eco,MODE=shift SOURCE_STAGE=5_eco_func TARGET_STAGE=5_eco)
+	@grep -E '^eco ' $(@D)/5_eco.log
+
+$(FINAL_HASHES): $(BUILD)/%/6_final.hash: $(BUILD)/%/5_eco.odb FORCE
 	$(call input_hash,$(filter-out FORCE,$^) flow/final.tcl flow/stage.tcl flow/common.tcl flow/sdc/$*_func.sdc,level=$*)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.hash
@@ -110,12 +133,13 @@ $(foreach part,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call abst
 $(partition_lefs): $(BUILD)/%.lef: $(BUILD)/%_SS.lib ;
 
 # STAGE TARGETS
-.PHONY: $(foreach stage,floorplan pdn place cts route final gds,$(addprefix $(stage)-,$(LEVELS))) abstracts
+.PHONY: $(foreach stage,floorplan pdn place cts route eco final gds,$(addprefix $(stage)-,$(LEVELS))) abstracts
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/2_floorplan.odb
 $(addprefix pdn-,$(LEVELS)): pdn-%: $(BUILD)/%/2_pdn.odb
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/3_place.odb
 $(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/4_cts.odb
 $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/5_route.odb
+$(addprefix eco-,$(LEVELS)): eco-%: $(BUILD)/%/5_eco.odb
 $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/6_final.odb
 $(addprefix gds-,$(LEVELS)): gds-%: $(BUILD)/%/6_final.gds
 abstracts: $(partition_lefs) $(foreach corner,$(VIEW_CORNERS),$(call partition_libs,$(corner)))

@@ -22,7 +22,11 @@ report_corner_slacks "global route"
 
 # REPAIR AFTER GLOBAL ROUTE
 
+# The resizer leaves a net under case analysis alone, so scan_en is freed
+# for the slew repair, as shift mode drives it.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_route_congestion_design.rpt
