@@ -22,28 +22,6 @@ set_routing_layers -signal $min_routing_layer-$max_layer -clock $min_clock_layer
 
 set block [ord::get_db_block]
 
-# PARTITION BOUNDARY NETS
-
-# A SerDes pin sits straight below its lane pin and an output pin straight
-# east of its crossbar pin, with no rows between them. A buffer on such a net
-# lands in the north band and drags the wire across the partitions, where
-# the top has only M7. The partitions meet hold at these pins against a zero
-# minimum delay, so the nets stay single wires.
-if {$level eq "otlrx"} {
-  set boundary_nets 0
-  foreach net [$block getNets] {
-    if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
-    if {[$master isBlock]} {
-      $net setDoNotTouch 1
-      incr boundary_nets
-    }
-  }
-  puts "boundary nets kept as single wires $boundary_nets"
-}
-
 # SRAM CLOCK PINS
 
 # The tree builder puts macro clock pins on a tree of their own, which

@@ -101,20 +101,24 @@ set sizes [dict create \
   otl_xbar [list $xbar_width $xbar_height] \
   otlrx    [list $die_width $die_height]]
 lassign [dict get $sizes $level] width height
-if {$level eq "otlrx"} {
-  set margin_x $die_margin_x
-  set margin_y $die_margin_y
-} else {
-  set margin_x $part_margin
-  set margin_y $part_margin
-}
 puts [format "OUTLINE %s: die %.3f x %.3f um" $level $width $height]
 
 # DIE AND ROWS
 
-initialize_floorplan -site $site_name \
-  -die_area [list 0 0 $width $height] \
-  -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
+# The top's core reaches into the die margins on the south, east and north
+# sides, so that the port buffers of the SerDes inputs and the output stream
+# get rows beside their pins: four rows under the lanes, below a row left
+# clear for the lanes' grid halo, and a column east of the crossbar. Its west edge stays where the lanes were sized.
+set port_row_margin 0.27   ;# die edge to the top's core, south and north
+set east_core_margin 0.432 ;# on the M1, M5 and site grids
+set port_rows 5            ;# rows between the south core edge and the lanes
+set east_column 3.456      ;# crossbar east edge to the top's core edge
+if {$level eq "otlrx"} {
+  set core_box [list $die_margin_x $port_row_margin [expr {$width - $east_core_margin}] [expr {$height - $port_row_margin}]]
+} else {
+  set core_box [list $part_margin $part_margin [expr {$width - $part_margin}] [expr {$height - $part_margin}]]
+}
+initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -334,20 +338,33 @@ switch $level {
     # pins on both the M4 and M6 tracks (0.192 um), so the crossbar is moved
     # down and west onto that grid.
     set x $core_x0
+    set lane_y [expr {$core_y0 + $port_rows * 0.27}]
     foreach lane $lanes {
-      place_macro -macro_name [$lane getName] -location [list $x $core_y0] -orientation R0 -exact
+      place_macro -macro_name [$lane getName] -location [list $x $lane_y] -orientation R0 -exact
       $lane setPlacementStatus FIRM
       set x [expr {$x + $lane_width + $lane_gap}]
     }
-    set xbar_x [expr {floor(($core_x1 - $xbar_width) / 0.048 + 1e-6) * 0.048}]
+    set xbar_x [expr {floor(($core_x1 - $east_column - $xbar_width) / 0.048 + 1e-6) * 0.048}]
     set xbar_y [expr {floor(($core_y1 - $xbar_height) / 0.192 + 1e-6) * 0.192}]
     place_macro -macro_name [$xbar getName] -location [list $xbar_x $xbar_y] -orientation R0 -exact
     $xbar setPlacementStatus FIRM
+    set lane_top [expr {$lane_y + $lane_height}]
+    puts [format "lanes at y %.3f um, crossbar at %.3f %.3f um, channel %.3f um" \
+      $lane_y $xbar_x $xbar_y [expr {$xbar_y - $lane_top}]]
 
     # No rows are left in the channel between the lanes and the crossbar.
     # The top's straps stop short of the partitions, so rails there would hang
     # on M1 runs of 100 um and more (70 mV of drop on VSS when they were kept).
-    cut_rows -halo_width_x 1.08 -halo_width_y [expr {$xbar_channel / 2}]
+    # The port rows under the lanes keep their full width.
+    cut_rows -halo_width_x 1.08 -halo_width_y 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set low [um [$box yMin]]
+      set high [um [$box yMax]]
+      if {($high > $lane_top && $low < $xbar_y) || ($high > $lane_y - 0.27 && $low < $lane_y)} {
+        odb::dbRow_destroy $row
+      }
+    }
 
     # PINS
 
@@ -391,7 +408,7 @@ switch $level {
     edge_pin clk north $middle M5
     spread_pins [group_pins {rst_n mgmt_in_*}] north [expr {$middle - 40.0}] [expr {$middle - 1.0}] M5
     spread_pins [group_pins mgmt_out_*] north [expr {$middle + 1.0}] [expr {min($middle + 40.0, $xbar_west - 2.0)}] M5
-    spread_pins [group_pins {scan_en scan_in* scan_out*}] west $core_y0 $core_y1 {M4 M6}
+    spread_pins [group_pins {scan_en scan_in* scan_out*}] west [expr {$lane_top + $xbar_channel}] $core_y1 {M4 M6}
   }
 }
 

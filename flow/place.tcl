@@ -48,8 +48,31 @@ proc overlap_area {a b} {
 
 # CONSTRAINTS
 
-if {![check_setup -unconstrained_endpoints -verbose]} {
-  error "unconstrained endpoints in $level"
+# A partition's scan inputs end paths only from the top's scan ports, which
+# functional mode leaves untimed. Any other unconstrained endpoint stops the run.
+utl::redirectStringBegin
+set setup_clean [check_setup -unconstrained_endpoints -verbose]
+set setup_text [utl::redirectStringEnd]
+puts -nonewline $setup_text
+if {!$setup_clean} {
+  if {![regexp {There are ([0-9]+) unconstrained endpoints} $setup_text -> unconstrained]} {
+    error "check_setup failed in $level without a count of unconstrained endpoints"
+  }
+  set listed 0
+  foreach line [split $setup_text "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
+      continue
+    }
+    incr listed
+    set inst_name [file dirname $endpoint]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock] || ![string match {scan_in\[*\]} [file tail $endpoint]]} {
+      error "unconstrained endpoint $endpoint in $level"
+    }
+  }
+  if {$listed != $unconstrained} {
+    error "check_setup listed $listed of $unconstrained unconstrained endpoints in $level"
+  }
 }
 
 # TAPS AND TIES
@@ -71,13 +94,48 @@ if {[file exists flow/scan_swap.tcl]} {
 # The placer sees the synthesis buffers as delay it cannot move, so they go
 # before timing-driven placement and the resizer puts back what the wires need.
 remove_buffers
-if {$level ne "otlrx"} {
-  buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs
+
+if {$level eq "otlrx"} {
+  source flow/top_ports.tcl
 }
 
 set row_utilization [odb::dbDoubleProperty_find $block row_utilization]
 set density [expr {min(0.70, [$row_utilization getValue] + 0.20)}]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+
+# PORT BUFFERS BESIDE THEIR PINS
+
+# Each buffer between a port and the logic or a partition pin goes to the
+# core edge next to its pin, for the legalizer to settle. At the top the
+# SerDes and output stream buffers then sit in the port rows beside the
+# partition pins they feed or leave.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "port buffers moved beside their pins $moved"
 
 # SCAN CHAINS
 

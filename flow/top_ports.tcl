@@ -1,0 +1,17 @@
+# The port buffers leave clock ports alone. At the top, a lane clock runs
+# from its pin to the lane with no tree cell on the way, so it gets a buffer
+# of its own.
+set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach lane {0 1 2 3} {
+  set port [$block findBTerm rx_clk$lane]
+  set outer [$port getNet]
+  set inner [odb::dbNet_create $block rx_clk${lane}_buffered]
+  $inner setSigType CLOCK
+  foreach iterm [$outer getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer rx_clk${lane}_buffer]
+  [$buffer findITerm A] connect $outer
+  [$buffer findITerm Y] connect $inner
+}
