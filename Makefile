@@ -96,6 +96,8 @@ xcheck:
 
 scan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
 	$(PYTHON) tests/scan/run.py
+	$(PYTHON) tests/scan/run.py --level otl_lane --cut
+	$(PYTHON) tests/scan/run.py --mix
 
 vt-share: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
 	$(PYTHON) tests/vt_share.py $^

@@ -13,8 +13,8 @@ The sign-off command judges the testbench, coverage, mutants, gate-level simulat
      - no control output is unknown after reset, in four-state RTL simulation
      - ``tests/xcheck/faults/xbar_columns_no_reset.patch``
    * - ``tests/scan/run.py``
-     - every stitched chain shifts a pattern through in exactly its reported length, at most 250 flops
-     - ``--cut`` (one scan connection removed from each netlist)
+     - every stitched chain shifts a pattern through in exactly its reported length, at most 250 flops, with all its flops on one clock
+     - ``--cut`` (one scan connection removed from each netlist), ``--mix`` (a lane clock chain joined to a core clock chain)
    * - ``tests/vt_share.py``
      - SLVT cells are at most 35% of the standard cells
      - ``tests/cases/vt_share_bad.v``
@@ -49,17 +49,19 @@ Scan shift simulation
 
 For each level the script copies ``build/LEVEL/3_place.odb`` and the stitch report ``build/LEVEL/reports/3_place_scan_chains.rpt``, writes the netlist with OpenROAD and simulates it under Icarus. Cell models are generated at each run from the kit's typical Liberty files by Yosys. Clock gates are described there by a state table that Yosys does not read, so their models are written from the gating type and pin roles of the same files. A report newer than its database belongs to an unfinished place run, and the level fails.
 
-Each chain in the report is checked twice:
+Each chain in the report is checked three times:
 
 - In the netlist, the path is followed from its scan input through buffers, inverters and scan flops to its scan output. It must reach its own scan output, contain exactly the reported number of flops, start and end at the reported flops, and hold at most 250 flops. The number of inversions (one per ``QN`` and one per inverter) gives the polarity of the chain.
-- In simulation, with ``scan_en`` high and every clock port driven at 10 ns, every chain shifts its own random stream at once. The scan output after edge k must equal the input of edge k - L + 1, with the polarity from the netlist, from edge L - 1 to the end of a run 128 cycles longer than the longest chain.
+- In the netlist, the clock pin of every flop on the chain is followed back through buffers, inverters and clock gates to an input port. Every flop must reach a clock port, all flops of the chain must reach the same one, and it must be the domain that the report names. This is the proof behind the shift-mode constraints, which give the paths between the core clock and a lane clock no hold check because no chain crosses between them.
+- In simulation, with ``scan_en`` high, every clock port runs from its own 10 ns generator, clock k rising 2 + k ns into each period with ``clk`` last (as the core clock reaches a lane after its ``rx_clk`` in shift mode). Every chain shifts its own random stream at once, and the scan outputs are sampled 0.5 ns into each period. The scan output after edge k must equal the input of edge k - L + 1, with the polarity from the netlist, from edge L - 1 to the end of a run 128 cycles longer than the longest chain. A chain that crossed from an earlier clock into a later one would lose a bit here.
 
 All scan flops of the level must lie on the reported chains. At the top level the partitions are stubs, because their chains are shifted at their own levels::
 
     python3 tests/scan/run.py
     python3 tests/scan/run.py --level otl_lane --cut
+    python3 tests/scan/run.py --mix
 
-``--cut`` leaves the scan input of the middle flop of the first chain of each level unconnected, and passes only when every level then fails.
+``--cut`` leaves the scan input of the middle flop of the first chain of each level unconnected, and passes only when every level then fails. ``--mix`` joins, in a copy of the netlist, the last flop of the first chain on the earliest clock to the first flop of the first chain on the latest clock (in the lane, an ``rx_clk`` chain into a ``clk`` chain). It passes only when every level with chains on two clocks is caught by both the clock check and the simulation, and fails when no level has two clocks. Only the lane has two clock domains; the crossbar and the top's own chains are all on ``clk``. A crossing in the other direction (``clk`` into a lane clock) shifts correctly in simulation and is caught by the clock check alone.
 
 SLVT share
 ----------

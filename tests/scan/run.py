@@ -21,6 +21,8 @@ DESIGN_FILES = {"otlrx": ROOT / "design.json"}
 MAX_CHAIN_FLOPS = 250
 EXTRA_CYCLES = 128
 SHIFT_PERIOD_NS = 10
+FIRST_EDGE_NS = 2
+CORE_CLOCK = "clk"
 SEED = 7
 TOOL_SECONDS = 600
 SIMULATION_SECONDS = 1800
@@ -33,6 +35,7 @@ SCAN_FLOP = re.compile(r"^SDFHx\w+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w+_ASAP7_75t_")
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_")
+PORT_DECLARATION = re.compile(r"\b(input|output|inout)\b\s*(?:wire|reg|logic)?\s*(?:\[[^\]]*\]\s*)?(\w+)")
 
 
 class CheckError(Exception):
@@ -94,7 +97,7 @@ def clock_gate_models(path):
         if sorted(roles) != ["clock", "enable", "out", "test"]:
             raise CheckError(f"{name}: clock gate pins not found in {path.name}")
         clock, enable, test, out = roles["clock"], roles["enable"], roles["test"], roles["out"]
-        models[name] = (
+        models[name] = roles, (
             f"module {name} ({clock}, {enable}, {test}, {out});\n"
             f"  input {clock};\n  input {enable};\n  input {test};\n  output {out};\n"
             f"  reg state;\n"
@@ -118,8 +121,18 @@ def cell_models(work):
     if not gates:
         raise CheckError("no clock gate found in the kit's sequential Liberty")
     gate_file = work / "clock_gates.v"
-    gate_file.write_text("".join(gates[name] for name in sorted(gates)))
-    return [models, gate_file], defined | set(gates)
+    gate_file.write_text("".join(gates[name][1] for name in sorted(gates)))
+    directions = pin_directions([models, gate_file] + list(MACRO_MODELS.values()))
+    gate_pins = {name: (roles["clock"], roles["out"]) for name, (roles, _) in gates.items()}
+    return [models, gate_file], defined | set(gates), directions, gate_pins
+
+
+def pin_directions(paths):
+    directions = {}
+    for path in paths:
+        for module in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", path.read_text(), re.M | re.S):
+            directions[module[1]] = {pin: kind for kind, pin in PORT_DECLARATION.findall(module[2])}
+    return directions
 
 
 # NETLIST
@@ -143,6 +156,13 @@ class Netlist:
         for name, (master, pins) in self.instances.items():
             for pin, net in pins.items():
                 self.sinks.setdefault(self.find(net), []).append((name, pin))
+
+        self.input_ports = {}
+        for port, (direction, msb, lsb, vector) in self.ports.items():
+            if direction == "input":
+                bits = [f"{port}[{bit}]" for bit in range(lsb, msb + 1)] if vector else [port]
+                self.input_ports.update((self.find(bit), bit) for bit in bits)
+        self.clock_cache = {}
 
     def read_statement(self, path, statement):
         word = statement.split(None, 1)[0]
@@ -226,6 +246,45 @@ class Netlist:
                 raise CheckError(f"flop {target} has no QN connection")
             inversions += 1
 
+    # The buffer or inverter on a flop output that leads on to a scan output.
+    def port_driver(self, net, scan_out):
+        for name, pin in self.sinks.get(self.find(net), []):
+            master, pins = self.instances[name]
+            if pin == "A" and "Y" in pins and (BUFFER.match(master) or INVERTER.match(master)):
+                if ("port", scan_out) in [(kind, target) for kind, target, _ in self.reach(pins["Y"])]:
+                    return name
+        raise CheckError(f"no buffer between net {net} and {scan_out}")
+
+    # CLOCK TRACE
+    # From a clock pin back through buffers, inverters and clock gates to
+    # the input port that drives the net. A pin of unknown direction counts
+    # as a driver, so that it stops the trace.
+    def clock_port(self, net, directions, gates):
+        start = self.find(net)
+        if start in self.clock_cache:
+            return self.clock_cache[start]
+        net = start
+        for _ in range(64):
+            net = self.find(net)
+            if net in self.input_ports:
+                self.clock_cache[start] = self.input_ports[net]
+                return self.input_ports[net]
+            drivers = [(name, pin) for name, pin in self.sinks.get(net, [])
+                       if directions.get(self.instances[name][0], {}).get(pin) != "input"]
+            if len(drivers) != 1:
+                raise CheckError(f"net {net} has {len(drivers) or 'no'} driver{'s' if len(drivers) > 1 else ''}")
+            name, pin = drivers[0]
+            master, pins = self.instances[name]
+            if master in gates and pin == gates[master][1]:
+                net = pins.get(gates[master][0])
+            elif pin == "Y" and (BUFFER.match(master) or INVERTER.match(master)):
+                net = pins.get("A")
+            else:
+                raise CheckError(f"net {net} is driven by pin {pin} of {master} {name}")
+            if net is None:
+                raise CheckError(f"{master} {name} has an open clock input")
+        raise CheckError(f"the clock path from net {start} runs through more than 64 cells")
+
     @property
     def scan_outputs(self):
         direction, msb, lsb, vector = self.ports.get("scan_out", ("output", 0, 0, False))
@@ -284,22 +343,75 @@ def netlist_of(level, work, tree):
     return netlist, read_report(work / "scan_chains.rpt")
 
 
-# A deliberate break for showing that the check fails: the scan input of
-# the middle flop of the first chain is left unconnected.
+# FAULTS
+# Deliberate breaks for showing that the check fails, made in the copied
+# netlist and, for a joined chain, in the copied report.
+def rewire(text, path, instance, master, pin, net):
+    found = re.search(rf"^\s*{re.escape(master)}\s+\\?{re.escape(instance)}\s*\(", text, re.M)
+    if found is None:
+        raise CheckError(f"cannot find {instance} in {path}")
+    start = found.start()
+    end = text.find(";", start)
+    statement, count = re.subn(rf"\.{pin}\([^()]*\)", lambda _: f".{pin}({net})", text[start:end], count=1)
+    if count != 1:
+        raise CheckError(f"{instance} has no {pin} connection in {path}")
+    return text[:start] + statement + text[end:]
+
+
 def cut_chain(netlist_path, netlist, chain):
     flops, _ = netlist.trace(chain["scan_in"], chain["scan_out"])
     victim = flops[len(flops) // 2]
-    master = netlist.instances[victim][0]
-    text = netlist_path.read_text()
-    found = re.search(rf"^\s*{re.escape(master)}\s+\\?{re.escape(victim)}\s*\(", text, re.M)
-    if found is None:
-        raise CheckError(f"cannot find flop {victim} in {netlist_path}")
-    start = found.start()
-    end = text.find(";", start)
-    statement = re.sub(r"\.SI\([^()]*\)", ".SI()", text[start:end], count=1)
-    netlist_path.write_text(text[:start] + statement + text[end:])
+    netlist_path.write_text(rewire(netlist_path.read_text(), netlist_path, victim,
+                                   netlist.instances[victim][0], "SI", ""))
     print(f"scan: cut the scan input of flop {len(flops) // 2 + 1} of {len(flops)} "
           f"({victim}) in chain {chain['chain']}")
+
+
+# The last flop of a chain on the earliest clock feeds the first flop of a
+# chain on the latest clock. The first chain's scan output buffer and the
+# second chain's scan input are left open, and the report lists the joined
+# chain with its true length and ends, so that the trace still agrees.
+def join_chains(netlist_path, report_path, netlist, chains, source, target):
+    source_flops, _ = netlist.trace(source["scan_in"], source["scan_out"])
+    target_flops, _ = netlist.trace(target["scan_in"], target["scan_out"])
+    last, first = source_flops[-1], target_flops[0]
+    output = netlist.instances[last][1].get("QN")
+    if output is None:
+        raise CheckError(f"flop {last} has no QN connection")
+    port_buffer = netlist.port_driver(output, source["scan_out"])
+
+    text = netlist_path.read_text()
+    text = rewire(text, netlist_path, first, netlist.instances[first][0], "SI", f"{output} ")
+    text = rewire(text, netlist_path, port_buffer, netlist.instances[port_buffer][0], "A", "")
+    netlist_path.write_text(text)
+
+    joined = dict(source, length=source["length"] + target["length"],
+                  scan_out=target["scan_out"], last=target["last"])
+    write_report(report_path, [joined if chain is source else chain for chain in chains if chain is not target])
+    print(f"scan: joined chain {source['chain']} ({source['domain']}) to chain {target['chain']} "
+          f"({target['domain']}), {last} feeds {first}")
+    return joined["chain"]
+
+
+def write_report(path, chains):
+    rows = [f"{'chain':<6} {'domain':<10} {'length':>6}  {'scan_in':<14} {'scan_out':<14} first and last flop"]
+    for chain in chains:
+        rows.append(f"{chain['chain']:<6} {chain['domain']:<10} {chain['length']:>6}  {chain['scan_in']:<14} "
+                    f"{chain['scan_out']:<14} {chain['first']} {chain['last']}")
+    path.write_text("\n".join(rows) + "\n")
+
+
+# SHIFT CLOCKS
+# Every clock port has its own generator at the shift period, clock k
+# rising k ns after the first. The core clock rises last, as it reaches the
+# lanes after their rx_clk in shift mode. A chain that runs from an earlier
+# clock into a later one then moves a bit through two flops in one period
+# and comes out one flop short.
+def clock_phases(clocks):
+    order = [port for port in clocks if port != CORE_CLOCK] + [port for port in clocks if port == CORE_CLOCK]
+    if FIRST_EDGE_NS + len(order) > SHIFT_PERIOD_NS:
+        raise CheckError(f"{len(order)} clock phases do not fit in the {SHIFT_PERIOD_NS} ns shift period")
+    return {port: FIRST_EDGE_NS + index for index, port in enumerate(order)}
 
 
 # BENCH
@@ -308,11 +420,12 @@ def write_bench(work, netlist, clocks, cycles):
     in_width = msb - lsb + 1
     direction, msb, lsb, vector = netlist.ports["scan_out"]
     out_width = msb - lsb + 1
+    phases = clock_phases(clocks)
     connections = []
     for port, (direction, msb, lsb, vector) in netlist.ports.items():
         width = msb - lsb + 1
-        if port in clocks:
-            value = "shift_clock"
+        if port in phases:
+            value = f"clock_{port}"
         elif port == "scan_en":
             value = "1'b1"
         elif port in ("scan_in", "scan_out"):
@@ -323,10 +436,22 @@ def write_bench(work, netlist, clocks, cycles):
             value = ""
         connections.append(f"    .{port}({value})")
     port_list = ",\n".join(connections)
+    half = SHIFT_PERIOD_NS // 2
+    generators = "".join(f"""
+  initial begin
+    clock_{port} = 1'b0;
+    #{phase};
+    forever begin
+      clock_{port} = 1'b1;
+      #{half} clock_{port} = 1'b0;
+      #{SHIFT_PERIOD_NS - half};
+    end
+  end
+""" for port, phase in phases.items())
     bench = work / "scan_shift_tb.v"
     bench.write_text(f"""`timescale 1ns/1ps
 module scan_shift_tb;
-  reg shift_clock;
+  reg {", ".join(f"clock_{port}" for port in phases)};
   reg [{in_width - 1}:0] scan_in;
   wire [{out_width - 1}:0] scan_out;
   reg [{in_width - 1}:0] pattern [0:{cycles - 1}];
@@ -336,15 +461,15 @@ module scan_shift_tb;
   {netlist.name} dut (
 {port_list}
   );
-
+{generators}
+  // Sample half a nanosecond into each period, clear of every clock edge.
   initial begin
     $readmemb("pattern.mem", pattern);
     trace = $fopen("shift.out", "w");
-    shift_clock = 1'b0;
     scan_in = pattern[0];
+    #0.5;
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
-      #{SHIFT_PERIOD_NS // 2} shift_clock = 1'b1;
-      #{SHIFT_PERIOD_NS // 2} shift_clock = 1'b0;
+      #{SHIFT_PERIOD_NS};
       $fdisplay(trace, "%b", scan_out);
       if (cycle + 1 < {cycles}) scan_in = pattern[cycle + 1];
     end
@@ -412,11 +537,103 @@ def judge(chain, streams, lines, inversions):
     return f"does not shift ({unknown} unknown bits at the output after {length} cycles)"
 
 
+# STRUCTURE
+# Misses are kept as (chain, check, text), so that a fault run can tell
+# which check caught its chain.
+def label_of(chain):
+    return f"chain {chain['chain']} ({chain['scan_in']} to {chain['scan_out']}, {chain['domain']})"
+
+
+def flop_clocks(netlist, flops, clocks, directions, gates):
+    sources = []
+    for index, flop in enumerate(flops):
+        net = netlist.instances[flop][1].get("CLK")
+        try:
+            if net is None:
+                raise CheckError("the pin is open")
+            port = netlist.clock_port(net, directions, gates)
+        except CheckError as error:
+            raise CheckError(f"the clock of flop {index + 1} ({flop}) reaches no port: {error}")
+        if port not in clocks:
+            raise CheckError(f"the clock of flop {index + 1} ({flop}) comes from {port}, which is not a clock")
+        sources.append(port)
+    return sources
+
+
+def structure(netlist, chains, clocks, directions, gates):
+    misses = []
+    traced = {}
+    domains = {}
+    for chain in chains:
+        number = chain["chain"]
+        label = label_of(chain)
+        if chain["length"] > MAX_CHAIN_FLOPS:
+            misses.append((number, "length limit", f"{label}: {chain['length']} flops, the limit is {MAX_CHAIN_FLOPS}"))
+        try:
+            flops, inversions = netlist.trace(chain["scan_in"], chain["scan_out"])
+        except CheckError as error:
+            misses.append((number, "trace", f"{label}: broken in the netlist: {error}"))
+            continue
+        traced[number] = inversions
+        if len(flops) != chain["length"]:
+            misses.append((number, "trace", f"{label}: {len(flops)} flops in the netlist, "
+                           f"the report gives {chain['length']}"))
+        if len(flops) > MAX_CHAIN_FLOPS:
+            misses.append((number, "length limit", f"{label}: {len(flops)} flops in the netlist, "
+                           f"the limit is {MAX_CHAIN_FLOPS}"))
+        if flops and (flops[0] != chain["first"] or flops[-1] != chain["last"]):
+            misses.append((number, "trace", f"{label}: runs from {flops[0]} to {flops[-1]}, the report gives "
+                           f"{chain['first']} to {chain['last']}"))
+
+        # CLOCK DOMAIN
+        try:
+            sources = flop_clocks(netlist, flops, clocks, directions, gates)
+        except CheckError as error:
+            misses.append((number, "clock domain", f"{label}: {error}"))
+            continue
+        ports = list(dict.fromkeys(sources))
+        if len(ports) > 1:
+            step = next(index for index in range(1, len(sources)) if sources[index] != sources[index - 1])
+            misses.append((number, "clock domain", f"{label}: flops of {len(ports)} clocks ({', '.join(ports)}), "
+                           f"flop {step} ({flops[step - 1]}) on {sources[step - 1]} feeds "
+                           f"flop {step + 1} ({flops[step]}) on {sources[step]}"))
+        elif ports and ports[0] != chain["domain"]:
+            misses.append((number, "clock domain", f"{label}: every flop is clocked from {ports[0]}, "
+                           f"the report gives {chain['domain']}"))
+        elif ports:
+            domains[number] = ports[0]
+
+    scan_flops = sum(1 for master, _ in netlist.instances.values() if SCAN_FLOP.match(master))
+    stitched = sum(chain["length"] for chain in chains)
+    if scan_flops != stitched:
+        misses.append((None, "flop count", f"{scan_flops} scan flops in the netlist, {stitched} on the reported chains"))
+    return misses, traced, domains
+
+
+# The chains to join for the mixed-clock fault: the first on the earliest
+# clock and the first on the latest, by phase. None for a level whose
+# chains all run on one clock.
+def chains_to_join(netlist, chains, clocks, directions, gates):
+    misses, _, domains = structure(netlist, chains, clocks, directions, gates)
+    phases = clock_phases(clocks)
+    present = sorted(set(domains.values()), key=phases.get)
+    if not present:
+        raise CheckError("no chain runs on a single clock, so none can be joined; "
+                         + "; ".join(text for _, _, text in misses[:3]))
+    if len(present) == 1:
+        return None, present[0]
+    source = next(chain for chain in chains if domains.get(chain["chain"]) == present[0])
+    target = next(chain for chain in chains if domains.get(chain["chain"]) == present[-1])
+    return (source, target), None
+
+
 # LEVEL
-def check_level(level, work, models, defined, cut, tree):
+def check_level(level, work, cells, fault, tree):
+    models, defined, directions, gates = cells
     work.mkdir(parents=True, exist_ok=True)
     design = json.loads((DESIGN_FILES.get(level, ROOT / "designs" / f"{level}.json")).read_text())
     clocks = [clock["port"] for clock in design["clocks"]]
+    outcome = {"misses": [], "chains": 0, "flops": 0, "joined": None, "single": None}
 
     netlist_path, chains = netlist_of(level, work, tree)
     netlist = Netlist(netlist_path)
@@ -425,14 +642,12 @@ def check_level(level, work, models, defined, cut, tree):
     for port in clocks + ["scan_en", "scan_in", "scan_out"]:
         if port not in netlist.ports:
             raise CheckError(f"{level} has no port {port}")
-    if cut:
-        cut_chain(netlist_path, netlist, chains[0])
-        netlist = Netlist(netlist_path)
 
     # MODELS FOR THIS LEVEL
     # Partitions of the top are stubs with their ports only, because each
     # partition's own chains are shifted at its own level.
     files = list(models) + [netlist_path]
+    directions = dict(directions)
     extra = []
     masters = {}
     for name, (master, pins) in netlist.instances.items():
@@ -449,6 +664,7 @@ def check_level(level, work, models, defined, cut, tree):
             if not part.is_file():
                 raise CheckError(f"no netlist of partition {master}; check its level first")
             ports = Netlist(part).ports
+            directions[master] = {port: direction for port, (direction, _, _, _) in ports.items()}
             declarations = "".join(
                 f"  {direction} {f'[{msb}:{lsb}] ' if vector else ''}{port};\n"
                 for port, (direction, msb, lsb, vector) in ports.items())
@@ -458,43 +674,35 @@ def check_level(level, work, models, defined, cut, tree):
     (work / "other_models.v").write_text("".join(extra))
     files.append(work / "other_models.v")
 
+    # FAULTS
+    if fault == "cut":
+        cut_chain(netlist_path, netlist, chains[0])
+        netlist = Netlist(netlist_path)
+    elif fault == "mix":
+        pair, single = chains_to_join(netlist, chains, clocks, directions, gates)
+        if pair is None:
+            outcome["single"] = single
+            return outcome
+        outcome["joined"] = join_chains(netlist_path, work / "scan_chains.rpt", netlist, chains, *pair)
+        netlist = Netlist(netlist_path)
+        chains = read_report(work / "scan_chains.rpt")
+
     # STRUCTURE
-    misses = []
-    traced = {}
-    for chain in chains:
-        label = f"chain {chain['chain']} ({chain['scan_in']} to {chain['scan_out']}, {chain['domain']})"
-        if chain["length"] > MAX_CHAIN_FLOPS:
-            misses.append(f"{label}: {chain['length']} flops, the limit is {MAX_CHAIN_FLOPS}")
-        try:
-            flops, inversions = netlist.trace(chain["scan_in"], chain["scan_out"])
-        except CheckError as error:
-            misses.append(f"{label}: broken in the netlist: {error}")
-            continue
-        traced[chain["chain"]] = inversions
-        if len(flops) != chain["length"]:
-            misses.append(f"{label}: {len(flops)} flops in the netlist, the report gives {chain['length']}")
-        if len(flops) > MAX_CHAIN_FLOPS:
-            misses.append(f"{label}: {len(flops)} flops in the netlist, the limit is {MAX_CHAIN_FLOPS}")
-        if flops and (flops[0] != chain["first"] or flops[-1] != chain["last"]):
-            misses.append(f"{label}: runs from {flops[0]} to {flops[-1]}, the report gives "
-                          f"{chain['first']} to {chain['last']}")
-    scan_flops = sum(1 for master, _ in netlist.instances.values() if SCAN_FLOP.match(master))
-    stitched = sum(chain["length"] for chain in chains)
-    if scan_flops != stitched:
-        misses.append(f"{scan_flops} scan flops in the netlist, {stitched} on the reported chains")
+    misses, traced, _ = structure(netlist, chains, clocks, directions, gates)
 
     # SHIFT
     streams, lines = simulate(work, files, netlist, clocks, chains)
     for chain in chains:
         inversions = traced.get(chain["chain"], chain["length"])
         problem = judge(chain, streams, lines, inversions)
-        label = f"chain {chain['chain']} ({chain['scan_in']} to {chain['scan_out']}, {chain['domain']})"
+        label = label_of(chain)
         if problem:
-            misses.append(f"{label}: in simulation {problem}")
+            misses.append((chain["chain"], "simulation", f"{label}: in simulation {problem}"))
         else:
             sense = "inverted" if inversions % 2 else "true"
             print(f"scan: {level} {label}: {chain['length']} flops, shifts {sense}")
-    return misses, len(chains), stitched
+    outcome.update(misses=misses, chains=len(chains), flops=sum(chain["length"] for chain in chains))
+    return outcome
 
 
 def main():
@@ -503,21 +711,27 @@ def main():
                         help="level to check, repeatable; all levels by default")
     parser.add_argument("--build", type=Path, default=ROOT / "build",
                         help="tree that holds the placed levels (default build)")
-    parser.add_argument("--cut", action="store_true",
+    faults = parser.add_mutually_exclusive_group()
+    faults.add_argument("--cut", action="store_true",
                         help="cut one scan connection in each level's netlist; the check must then fail")
+    faults.add_argument("--mix", action="store_true",
+                        help="join a chain of one clock to a chain of another in each level with two "
+                             "clocks; the clock check and the simulation must then both fail")
     args = parser.parse_args()
+    fault = "cut" if args.cut else "mix" if args.mix else None
     levels = args.level or LEVELS
     if "otlrx" in levels:
         levels = [level for level in LEVELS if level in levels or level in PARTITIONS]
 
-    root = BUILD / ("cut" if args.cut else "design")
+    root = BUILD / (fault or "design")
     root.mkdir(parents=True, exist_ok=True)
     failed = []
+    joined = {}
     try:
         for tool in ("openroad", "yosys", "iverilog", "vvp"):
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} is not installed")
-        models, defined = cell_models(root)
+        cells = cell_models(root)
     except CheckError as error:
         print(f"scan: {error}")
         print("SCAN FAIL: the cell models could not be made")
@@ -525,22 +739,45 @@ def main():
 
     for level in levels:
         try:
-            misses, chains, flops = check_level(level, root / level, models, defined, args.cut, args.build)
+            outcome = check_level(level, root / level, cells, fault, args.build)
         except CheckError as error:
-            misses, chains, flops = [f"could not run: {error}"], 0, 0
-        for text in misses:
+            outcome = {"misses": [(None, "run", f"could not run: {error}")], "chains": 0, "flops": 0,
+                       "joined": None, "single": None}
+        if outcome["single"]:
+            print(f"scan: {level} has chains on {outcome['single']} only, so the mixed-clock fault does not apply")
+            print(f"SCAN N/A {level}")
+            continue
+        misses = outcome["misses"]
+        for _, _, text in misses:
             print(f"scan: {level} {text}")
         verdict = "FAIL" if misses else "PASS"
-        print(f"SCAN {verdict} {level}: {chains} chains, {flops} flops, {len(misses)} misses")
+        print(f"SCAN {verdict} {level}: {outcome['chains']} chains, {outcome['flops']} flops, {len(misses)} misses")
         if misses:
             failed.append(level)
+        if fault == "mix":
+            number = outcome["joined"]
+            checks = sorted({check for chain, check, _ in misses if number is not None and chain == number})
+            joined[level] = checks
+            if number is not None:
+                print(f"scan: {level} joined chain {number} caught by: {', '.join(checks) or 'nothing'}")
 
-    if args.cut:
+    if fault == "cut":
         if len(failed) == len(levels):
             print("scan: every cut chain was caught")
             return 0
         print(f"scan: a cut chain passed in {', '.join(sorted(set(levels) - set(failed)))}")
         return 1
+    if fault == "mix":
+        if not joined:
+            print("scan: no level has chains on two clocks, so the mixed-clock fault was not tried")
+            return 1
+        missed = [level for level, checks in joined.items() if not {"clock domain", "simulation"} <= set(checks)]
+        if missed:
+            print(f"scan: a joined chain was not caught by both the clock check and the simulation "
+                  f"in {', '.join(missed)}")
+            return 1
+        print(f"scan: every joined chain was caught by the clock check and in simulation ({', '.join(joined)})")
+        return 0
     return 1 if failed else 0
 
 
