@@ -74,6 +74,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/1_synth.v
 	$(SIGNOFF) run signoff/$*.toml --early $(call EARLY_VIEW,$*) $(call EARLY_VARS,$*)
 
 include flow/physical.mk
+include flow/handoff.mk
 
 # MODEL CHECKING
 # The Murphi models of the deskew protocol, outside CI: about three minutes.

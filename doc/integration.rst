@@ -1,0 +1,461 @@
+Integration of otlrx
+====================
+
+otlrx is a hard block in ASAP7 that receives one OTU4 signal as OTL4.4 from the SerDes on four lanes and delivers the rebuilt stream to the FEC decoder as 128-bit words at 1.125 GHz. It is configured over the management ring. The block is 329.184 x 168.480 um and holds four copies of the lane partition (``otl_lane``, ``u_lane0`` to ``u_lane3``) and one crossbar partition (``otl_xbar``, ``u_xbar``). The chip takes ``otlrx`` as one block. The partitions come with it because its netlist and GDS instantiate them.
+
+Behaviour at the ports is defined in the interface specification, and the sizes and budgets are derived in the design plan. These notes give what the chip needs on top of that.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the final databases into ``build/handoff/LEVEL/``, for ``otlrx``, ``otl_lane`` and ``otl_xbar``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout (``otlrx.gds`` has both partitions merged in)
+   * - ``LEVEL.lef``
+     - abstract, with pins and full obstructions
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing model, one corner a file
+   * - ``LEVEL.v``
+     - final netlist, without taps and fillers
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
+   * - ``LEVEL_pins.csv``
+     - pin table
+   * - ``otlrx_flat_timing.rpt``
+     - flat timing of the assembled design in both modes at SS and FF: slack by path group, clock skew and insertion, and the worst paths
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The kit has one set of extraction rules, so the three SPEF files of a level are the same extraction. Each Liberty view is written in a session of its own corner from the func constraints without the port driving cell, and the view of ``otlrx`` reads its partitions' views of the same corner. The constraints are written by the timer from the files of the flow, with every port delay resolved to the register clock pin nearest the mean clock arrival, so they need nothing from the build machine.
+
+The committed pin tables ``doc/pins/LEVEL.csv`` are made by ``make pin-orders``. They hold the tables of the first full pass and are made again from the closing run.
+
+The SRAM (``fakeregfile_64x64``, 20 instances) has no layout in the kit and is an empty cell in every GDS. The chip merge must supply its layout.
+
+Outline and pins
+----------------
+
+The outline is fixed at 329.184 x 168.480 um. The LEF obstructs M1 to M9 over the whole outline, so nothing is routed across the block, and the supply is reached through the M9 pin straps. Signal pins are 0.024 x 0.192 um on M5 on the north and south edges, and 0.192 um deep on M4 and M6, alternating, on the east and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Abuts
+     - Pins, in order
+   * - south
+     - SerDes PHY
+     - lanes 0 to 3 from west to east, each as ``rx_dataN[39]`` to ``rx_dataN[0]``, ``rx_validN``, ``rx_losN``, ``rx_rst_nN``, ``rx_clkN``
+   * - east
+     - FEC decoder
+     - from south to north ``out_data[0]`` to ``out_data[127]``, ``out_valid``, ``out_sof``
+   * - north
+     - management ring, core clock and reset
+     - from west to east ``rst_n``, ``mgmt_in_data[0]`` to ``[31]``, ``mgmt_in_last``, ``mgmt_in_ready``, ``mgmt_in_valid``, ``clk``, ``mgmt_out_data[0]`` to ``[31]``, ``mgmt_out_last``, ``mgmt_out_ready``, ``mgmt_out_valid``
+   * - west
+     - scan access
+     - from south to north ``scan_en``, ``scan_in[0]`` to ``[77]``, ``scan_out[0]`` to ``[77]``
+
+The SerDes pins of lane N lie under partition ``u_laneN``, so the PHY's lane N belongs below that span. The pin tables give every pin with its side, layer, order along the side and the centre of its shape. Order counts from the west on the north and south edges and from the south on the east and west edges. Supply straps have the side ``area``.
+
+Pin spans of the first full pass, centres in um (``make pin-orders``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Span
+     - Pass
+   * - ``rx_data0`` to ``rx_clk0``
+     - x 31.164 to 51.804
+     - first full
+   * - ``rx_data1`` to ``rx_clk1``
+     - x 113.244 to 133.884
+     - first full
+   * - ``rx_data2`` to ``rx_clk2``
+     - x 195.324 to 215.964
+     - first full
+   * - ``rx_data3`` to ``rx_clk3``
+     - x 277.404 to 298.044
+     - first full
+   * - ``out_data[0]`` to ``out_sof``
+     - y 108.060 to 165.904
+     - first full
+   * - ``rst_n`` to ``mgmt_out_valid``
+     - x 125.148 to 204.012
+     - first full
+   * - ``scan_en`` to ``scan_out[77]``
+     - y 1.596 to 166.860
+     - first full
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in func
+     - Period in shift
+     - Loads
+   * - ``clk``
+     - north, x 164.604 um
+     - 888.9 ps
+     - 10 ns
+     - every register but the lane input side
+   * - ``rx_clk0`` to ``rx_clk3``
+     - south, at the east end of each lane's pins
+     - 1430.6 ps
+     - 10 ns
+     - lane input register, FIFO write side, receive reset and gate-enable synchronizers
+
+The five clocks are asynchronous to each other in func. Every clock must keep running at its pin, in idle and during reset.
+
+The port delays of the management and output streams count from the mean arrival of ``clk`` at the top's own registers. The chip's tree should therefore treat the ``clk`` pin as a sink with that arrival as its insertion, so that the ring and the FEC decoder are clocked with the block's registers. The SerDes inputs count from ``rx_clkN`` at the pin, because the PHY forwards that clock with its data, and need no insertion from the chip.
+
+Clock arrival of the first full pass, from the clock pin to the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+     - Pass
+   * - ``clk``, mean arrival at the top's own registers (insertion to present)
+     - 322.2 ps
+     - 237.5 ps
+     - 188.9 ps
+     - ``make signoff-otlrx``
+     - first full
+   * - ``clk``, latest arrival at any flop or SRAM of the assembled design
+     - 376.3 ps
+     -
+     - 236.3 ps
+     - ``python3 tests/flat/run.py``
+     - first full
+   * - ``clk``, skew over the flops of the assembled design
+     - 48.3 ps
+     -
+     - 44.1 ps
+     - ``python3 tests/flat/run.py``
+     - first full
+   * - ``rx_clkN``, latest arrival
+     - 201.4 ps
+     -
+     - 115.8 ps
+     - ``python3 tests/flat/run.py``
+     - first full
+   * - ``rx_clkN``, skew
+     - 9.3 ps
+     -
+     - 6.5 ps
+     - ``python3 tests/flat/run.py``
+     - first full
+
+The flat report of the hand-off gives the same skew and insertion. The clock tree arcs in the Liberty of ``otlrx`` leave out the insertion inside the partitions. At SS they read 96 to 340 ps on ``clk`` and under 0.1 ps on ``rx_clkN`` (``otlrx_SS.lib``, written by ``flow/handoff_views.tcl`` as ``make handoff`` runs it), so the chip's tree must take the table above instead. The port arcs of the Liberty are complete and count from the pin. A ring that is not clocked with the block's registers sees their insertion as a hold requirement, up to 223.7 ps after the ``clk`` edge at ``mgmt_out_ready`` at SS and 143.5 ps at FF in the same views.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.70 V at TT. Each is a pin of 15 straps on M9, 1.6 um wide and 166.338 um long (y 1.071 to 167.409 um), at a pitch of 21.6 um. ``VSS`` straps are centred at x 6.696 um and every 21.6 um on, and ``VDD`` straps 3.2 um east of them (pin table of the first full pass, ``make pin-orders``). The partitions take their supply from the top's grid through their own M6 pins.
+
+We planned the static drop inside the block at 3% per rail, measured from its M9 pins with ideal supplies, as 1% inside a partition and 2% in the top. Whatever the chip's own grid drops up to the M9 pins comes on top of it.
+
+Power and drop of the first full pass follow. The power of each level is from the workload run at TT in func. The SRAMs, whose typical-only model gives about 41 mW per lane, are part of every figure but the crossbar's, so those figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+     - Pass
+   * - Power of ``otlrx`` (estimate)
+     - 212.3 mW
+     - ``make signoff-otlrx``
+     - first full
+   * - Current per rail, ``VDD`` in and ``VSS`` out (estimate)
+     - 303 mA (212.3 mW at 0.70 V)
+     - ``make signoff-otlrx``
+     - first full
+   * - Power of one lane (estimate)
+     - 48.1 mW
+     - ``make signoff-otl_lane``
+     - first full
+   * - Power of the crossbar
+     - 12.3 mW
+     - ``make signoff-otl_xbar``
+     - first full
+   * - Static drop of ``otlrx``, ``VDD`` and ``VSS`` (estimate)
+     - 3.59% (25.1 mV) and 3.55% (24.8 mV) at ``u_lane0``, against 2% in sign-off and 3% planned for the block
+     - ``make signoff-otlrx``
+     - first full
+   * - Static drop inside a lane, ``VDD`` and ``VSS`` (estimate)
+     - 1.78% and 1.53% at an SRAM, against 1%
+     - ``make signoff-otl_lane``
+     - first full
+   * - Static drop inside the crossbar, ``VDD`` and ``VSS``
+     - 0.42% and 0.29%, against 1%
+     - ``make signoff-otl_xbar``
+     - first full
+
+The block therefore uses 3.59% of the supply where 3% was planned. Until the closing run the chip's grid has to leave that much of its budget to the block.
+
+Resets
+------
+
+The flops have no asynchronous reset, so every reset takes effect on clock edges and the clocks must run while it is held. Flops power up at any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum pulse
+     - Sequence
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - Two synchronizer flops in the top and a distribution register beside each partition's pins reach every core register at the fourth ``clk`` edge after ``rst_n`` falls, or the fifth when the fall lands in the sampling window. ``mgmt_in_ready`` rises within 5 cycles of ``rst_n`` rising.
+   * - ``rx_rst_nN``
+     - ``rx_clkN``
+     - 3 ``rx_clkN`` cycles
+     - Synchronized inside lane N. The lane takes words again no later than the 16th ``rx_clkN`` cycle after both its own reset and ``rst_n`` have ended.
+
+At power-up, ``rst_n`` and all four ``rx_rst_nN`` are held low together with every clock running. No release order is required, because each lane's FIFO holds both pointer sets until both of its sides have left reset. Held for 16 core cycles and released, no control output was unknown over the next 1,200 cycles in four-state simulation (``make xcheck``).
+
+A reset of one domain alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Acts on
+     - Goes on
+   * - ``rst_n``
+     - Every core register. The output stops at once without finishing its row, and a management request or response cut by the reset is dropped whole, so the first word taken afterwards is a header. The ring node at this port must share ``rst_n``. The lanes take no words until the core has left reset.
+     - The receive reset and gate-enable synchronizers on each ``rx_clkN``.
+   * - ``rx_rst_nN``
+     - Lane N empties its FIFO, ignores ``rx_validN`` and forces its five streams out of frame. The deskew controller goes to hunting and counts one loss of alignment if it was running.
+     - The other lanes, the crossbar, the management streams, the registers and the counters.
+
+Idle
+----
+
+The port is idle while ``CONTROL.ENABLE`` is 0 or all four ``rx_losN`` are high, so it also powers up idle when the PHY reports loss of signal on every lane. On entry the row in progress leaves completely, ``out_valid`` goes low, and the clock gates of the lanes, the crossbar and the deskew controller close inside the block. The management streams, the counters and the alarms keep running, and ``STATUS.IDLE`` reads 1. On exit the gates open while the lanes, the crossbar and the deskew controller are held in reset for 16 core cycles, and the port then realigns from hunting. No clock at the pins may stop for idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+     - Pass
+   * - Standard-cell power at TT, full load
+     - 51.3 mW
+     - ``python3 tests/power/run.py``
+     - first full
+   * - Standard-cell power at TT, idle with all ``rx_losN`` high
+     - 7.59 mW (14.79% of full load, limit 15%)
+     - ``python3 tests/power/run.py``
+     - first full
+   * - Standard-cell power at TT, idle with ``ENABLE`` cleared
+     - 7.37 mW (14.37%)
+     - ``python3 tests/power/run.py``
+     - first full
+
+Scan
+----
+
+The block has 78 chains behind ``scan_in[77:0]`` and ``scan_out[77:0]``, with one ``scan_en`` for all of them. Each chain lies in one level and one clock domain and holds at most 250 flops. In shift, ``scan_en`` is high, which opens every clock gate, and the tester drives all five clocks at 10 ns from one source. The lane chains on ``rx_clkN`` shift only while that clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Clock
+   * - ``[0]`` to ``[11]``
+     - the top's own, 0 to 11
+     - ``clk``
+   * - ``[12 + 12N]`` to ``[21 + 12N]``
+     - lane N, chains 0 to 9
+     - ``clk``
+   * - ``[22 + 12N]`` and ``[23 + 12N]``
+     - lane N, chains 10 and 11
+     - ``rx_clkN``
+   * - ``[60]`` to ``[77]``
+     - crossbar, chains 0 to 17
+     - ``clk``
+
+Chain lengths of the first full pass, the same in every lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops per chain
+     - Run
+     - Pass
+   * - top
+     - 223 or 224
+     - ``make place-otlrx``, checked by ``python3 tests/scan/run.py``
+     - first full
+   * - lane, on ``clk``
+     - 199 or 200
+     - ``make place-otl_lane``, checked by ``python3 tests/scan/run.py``
+     - first full
+   * - lane, on ``rx_clkN``
+     - 193
+     - ``make place-otl_lane``, checked by ``python3 tests/scan/run.py``
+     - first full
+   * - crossbar
+     - 235
+     - ``make place-otl_xbar``, checked by ``python3 tests/scan/run.py``
+     - first full
+
+A full load therefore takes 235 shift cycles, 2.35 us at 10 ns.
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - func
+     - shift
+   * - ``clk``, ``rx_clkN``
+     - 888.9 ps and 1430.6 ps, asynchronous
+     - 10 ns from one source
+   * - uncertainty
+     - setup 27 ps on ``clk`` and 43 ps on ``rx_clkN``, hold 8 ps
+     - as func
+   * - ``scan_en``
+     - held at 0, 100 ps outside the block
+     - held at 1, 3,000 ps outside the block
+   * - ``rx_dataN``, ``rx_validN``, ``rx_losN``
+     - 500 ps outside the block, against ``rx_clkN`` at the pin
+     - as func
+   * - ``out_data``, ``out_valid``, ``out_sof``
+     - 400 ps outside the block
+     - as func
+   * - ``mgmt_*``, in and out
+     - 490 ps outside the block
+     - as func
+   * - ``scan_in``, ``scan_out``
+     - not timed
+     - 3,000 ps outside the block, each chain on the clock of its flops
+   * - ``rst_n``, ``rx_rst_nN``
+     - asynchronous, at most one core period to the synchronizer, no hold
+     - as func
+   * - crossings between ``clk`` and ``rx_clkN``
+     - at most one core period, no hold
+     - as func, because no chain crosses clocks
+   * - ports
+     - driven by ``BUFx4_ASAP7_75t_L``, 5 fF on the SerDes and output pins, 10 fF on the rest
+     - 10 fF on every port
+   * - design rules
+     - 200 ps of transition, fanout 32
+     - as func
+   * - derates
+     - 5% early and late on cells and nets, with 10% on the SRAM inside the lane views
+     - as func
+
+Delays outside the block count from the mean clock arrival at the top's registers, except on ``rx_clkN``, where they count from the pin because the top has no register of its own on a lane clock. Minimum delays are 0. ``rx_losN`` feeds the lane and the top's own loss-of-signal synchronizer on ``clk``. The Liberty of ``otlrx`` gives it setup and hold arcs against ``clk`` as well, which the chip must treat as the asynchronous crossing that the block's constraints make of it.
+
+Open items
+----------
+
+The block is not signed off. Every level ends its sign-off run OPEN, each on misses listed with their causes in the pending list of the sign-off, and these are the ones that remain after the first full pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+     - Run
+     - Pass
+   * - core clock insertion across the hierarchy
+     - 376.3 ps at SS
+     - 350 ps
+     - ``python3 tests/flat/run.py``
+     - first full
+   * - static drop of ``otlrx`` (estimate)
+     - 3.59% on ``VDD``, 3.55% on ``VSS``
+     - 2% in the top, 3% in all
+     - ``make signoff-otlrx``
+     - first full
+   * - static drop inside a lane (estimate)
+     - 1.78% on ``VDD``, 1.53% on ``VSS``
+     - 1%
+     - ``make signoff-otl_lane``
+     - first full
+   * - unbuffered top ports
+     - 352 ports, 339 ps of slew at ``scan_out[5]`` and 13 more pins over 200 ps
+     - 200 ps
+     - ``make signoff-otlrx``
+     - first full
+   * - output hold of the partition scan outputs in shift
+     - -1.2 ps at TT, -4.6 ps at FF (``scan_out[22]``)
+     - 0 ps
+     - ``make signoff-otlrx``
+     - first full
+   * - shift hold of ``rx_losN`` into the top's synchronizer, a D input that captures nothing while ``scan_en`` is 1
+     - -276.2 ps at SS, 4 endpoints
+     - 0 ps
+     - ``make signoff-otlrx``
+     - first full
+   * - shift hold of ``rx_clkN`` flops into ``clk`` synchronizers inside the lanes, on the same kind of D input
+     - -119.2 ps at SS and -89.2 ps at FF, 195 endpoints
+     - 0 ps
+     - ``python3 tests/flat/run.py``
+     - first full
+   * - shift budget of the SerDes inputs, which sign-off reads against the mean arrival of ``rx_clkN`` inside the lanes
+     - -322 to 178 ps
+     - 0 to 500 ps
+     - ``make signoff-otlrx``
+     - first full
+   * - slew of the ``scan_en`` trees inside the partitions
+     - 211.7 ps in a lane, 227.6 ps in the crossbar
+     - 200 ps
+     - ``make signoff-otl_lane``, ``make signoff-otl_xbar``
+     - first full
+   * - shift hold at a lane scan input
+     - -1.7 ps at FF (``scan_in[11]``)
+     - 0 ps
+     - ``make signoff-otl_lane``
+     - first full
+   * - func budgets of scan ports stitched across the die
+     - up to 472.7 ps (``u_lane3`` ``scan_out[11]``)
+     - 400 ps
+     - ``python3 tests/flat/run.py``
+     - first full
+   * - partitions passing their own sign-off
+     - both OPEN
+     - PASS
+     - ``make signoff-otlrx``
+     - first full
+   * - mutants caught by the testbench
+     - 22 of 30
+     - 26
+     - ``make ci-bench``
+     - first full
+
+Not checked or not yet made:
+
+- The SRAM is an empty cell in every GDS, and the kit has no antenna rules.
+- Every figure through an SRAM path, and every power and drop figure that includes a lane, rests on the SRAM's typical-only model.
+- The clock tree arcs in the Liberty of ``otlrx`` leave out the insertion inside the partitions (Clocks).
+- ``make signoff`` has not run in one go from a clean checkout, and ``make handoff`` has not run as one target. The hand-off scripts were run one at a time on the databases of the first full pass.
