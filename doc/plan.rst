@@ -322,12 +322,18 @@ Every partition output comes from a flop, and every core-domain input is registe
      - 500 ps outside, 50 ps of wiring
      - the rest of 1430.6 - 43 ps
      - input 550 ps
-   * - scan ports in func and in shift
-     - 100 ps and 3,000 ps
-     - 300 ps and 1,000 ps of wiring
-     - 400 ps and 4,000 ps
+   * - scan ports in shift
+     - 3,000 ps
+     - 1,000 ps of wiring
+     - 4,000 ps, on the clock of the chain's flops
+   * - scan ports in func
+     - static
+     - static
+     - false paths
 
 The first clock trees cut the ``gate_en`` share from 600 to 500 ps. Each partition's clock gate sits at the root of its tree and sees the clock about 200 ps at SS before the registers from whose mean arrival the budgets count, so the gating check of the crossbar missed by 35 ps. In the lane the same input also enters the ``rx_clk`` gate-enable synchronizer, whose one-period bound missed by 31 ps.
+
+Scan ports carry nothing in functional mode. ``scan_en`` is held at 0, so no flop takes its scan input, and the chain outputs are read only in shift. The func constraints therefore put each scan port on the clock of its chain and take it out of timing with a false path, rather than give it a budget that the top's chains across the die cannot meet without a pipeline flop. ``scan_en`` keeps its 400 ps func delay, which the flow uses when it frees the enable for repair. In shift each chain's ports are timed on the clock of its flops (``rx_clk`` for lane chains 10 and 11, ``rx_clkN`` at the top), since no chain mixes clocks, which the scan check proves.
 
 Minimum delays are 0 except at the crossbar's ``stream_data`` inputs, which start at 30 ps because each bit leaves a lane flop whose clock to output is at least that at FF. With 0 ps there, hold repair put about 2,800 buffers in the crossbar, mostly on those 640 inputs, and they took 190 ps of the crossbar's 242 ps at SS.
 

@@ -37,7 +37,7 @@ if {$level eq "otlrx"} {
   set xbar_east [expr {double([[[$block findInst u_xbar] getBBox] xMax]) / $dbu}]
   set m5_offset [expr {fmod($xbar_east + 1.704 - $core_x0, 5.4)}]
   set m6_offset 0.27
-  set m7_offset [expr {fmod($xbar_east + 1.304 - $core_x0, 10.8)}]
+  set m7_offset [expr {fmod($xbar_east + 1.304 - $core_x0, 5.4)}]
 }
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
@@ -48,9 +48,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 if {$level eq "otlrx"} {
   # V6 and V8 arrays at the default pitch break the cut spacing rules of the
   # kit's deck, so both connections get a wider cut pitch.
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset $m7_offset
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+  # Each partition's current comes down through M7 onto its M6 pins. With
+  # M7 at 10.8 um and M8 and M9 at 21.6 um the top alone dropped 3.6%, so M7
+  # runs every 5.4 um and M8 and M9 every 10.8 um, which leaves about three
+  # quarters of the M7 tracks to signals.
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 5.4 -offset $m7_offset
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
