@@ -58,6 +58,10 @@ proc net_signatures {} {
   return $signatures
 }
 set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # REPAIR
 
@@ -65,7 +69,6 @@ set before [net_signatures]
 # flow, and held at its mode's value for the rest.
 set scan_value [expr {$mode eq "shift" ? 1 : 0}]
 remove_fillers
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis $scan_value [get_ports scan_en]
@@ -77,10 +80,23 @@ if {$mode eq "func"} {
 repair_timing -hold -hold_margin 4 -allow_setup_violations
 set_dont_use $dont_use_cells
 set_case_analysis $scan_value [get_ports scan_en]
+
+# Only new and resized cells may move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Nets whose pins were added, removed, resized or moved lose their wires.
 set after [net_signatures]
 set touched 0
 foreach net [$block getNets] {
@@ -89,23 +105,45 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     incr touched
   }
 }
-global_route -end_incremental
 puts "eco $mode: $touched nets touched"
 
 # ROUTE THE CHANGES
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-if {$touched > 0} {
-  detailed_route -output_drc $out_dir/reports/${target_stage}_drc.rpt -droute_end_iter 64 -verbose 1
-  puts "eco $mode detailed route violations [detailed_route_num_drvs]"
+# The router here cannot route a few nets into an existing routing from a
+# new session: it routed every net again over the old wires (300,000
+# violations on the lane). So the func session only counts its changes, and
+# the shift session, once either has changed a net, routes the whole level
+# again from a new global route.
+set property [odb::dbIntProperty_find $block eco_touched]
+if {$property eq "NULL"} {
+  set property [odb::dbIntProperty_create $block eco_touched 0]
+}
+$property setValue [expr {[$property getValue] + $touched}]
+if {$mode eq "shift"} {
+  set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  if {[$property getValue] > 0} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3-$max_layer 0.25
+    pin_access
+    global_route -congestion_iterations 50
+    filler_placement $filler_cells
+    check_placement -verbose
+    detailed_route -output_drc $out_dir/reports/${target_stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    puts "eco $mode detailed route violations [detailed_route_num_drvs]"
+  } else {
+    filler_placement $filler_cells
+    check_placement -verbose
+    puts "eco $mode: no net changed, the routing stands"
+  }
 }
 global_connect
 

@@ -56,6 +56,8 @@ Every miss stands in `signoff/pending` with its figure and cause:
 - `doc/deskew.rst`: the deskew protocol and what its Murphi models checked.
 - `doc/design_review.rst`: faults found in the plan, their fixes and what covers them.
 - `doc/test_plan.rst` and `doc/verification.rst`: the bench runs and the project's own checks.
+- `doc/integration.rst`: what chip integration needs: abutment, pins, clocks, supplies, resets, idle, scan and constraints.
+- `doc/pins/LEVEL.csv`: the pin order of each level, generated from its final DEF by `make pin-orders`.
 
 ## Tools
 
@@ -65,10 +67,13 @@ The project needs the `signoff` command installed on the machine (the project's 
 
     make synth                 # all three levels, build/LEVEL/1_synth.v
     make place-otlrx           # floorplan, power grid and placement of every level, with the partition abstracts
-    make gds-otlrx             # clock trees, routing, final views and GDS of every level, partitions first
+    make gds-otlrx             # clock trees, routing, ECO, final views and GDS of every level, partitions first
+    make eco-LEVEL             # the ECO stage alone: repairs on the routed database, func then shift
     make signoff               # every level rebuilt to GDS and judged by signoff, then the own checks
     make own-checks            # four-state reset, scan shift, SLVT share, channel widths, flat timing, idle power
     make layout-pictures       # runs/LEVEL_layout.png from each GDS
+    make -j2 handoff           # views for chip integration in build/handoff/LEVEL/
+    make pin-orders            # doc/pins/LEVEL.csv from each final DEF
     make model                 # Murphi models of the deskew protocol (about 3 minutes, outside CI)
 
 The test command, which `.ci/run` calls, is
