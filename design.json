@@ -96,8 +96,10 @@
       "+test=lane_los",
       "+test=fas_llm",
       "+test=llm_exchange",
+      "+test=lane_ids",
       "+test=los_sweep +sweep_from=4 +sweep_to=16",
       "+test=los_sweep +sweep_from=17 +sweep_to=29",
+      "+test=idle_timing",
       "+test=mgmt"
     ]
   },

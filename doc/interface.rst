@@ -227,7 +227,7 @@ A read request is its header alone. Its response is the header followed by ``cou
 
 A request is judged on its header, and where several faults meet, the lowest status number is sent. Status 1 to 3 is sent for a request of any length, and the rest of it is discarded. Status 4 is found at ``mgmt_in_last``. The tag is only echoed.
 
-Each data word of a write takes effect one cycle after the decoder takes it from its two-word input buffer. A read takes its value of each register when the response word is formed, after every earlier write of the same and earlier packets has taken effect. The decoder may drop ``mgmt_in_ready`` at any time, and does so once its input buffer is full, for example while a response waits for ``mgmt_out_ready``. A response word stays on ``mgmt_out_data`` until it is taken.
+Each data word of a write takes effect one cycle after the decoder takes it from its two-word input buffer. The response header of a write with status 0 or 4 is formed in the cycle in which the decoder takes the last word of the request, so every response word formed later reads the written values. A read takes its value of each register when the response word is formed, after every earlier write of the same and earlier packets has taken effect. While ``mgmt_out_ready`` is held high, every response word leaves the port the same number of cycles after it is formed. The decoder may drop ``mgmt_in_ready`` at any time, and does so once its input buffer is full, for example while a response waits for ``mgmt_out_ready``. A response word stays on ``mgmt_out_data`` until it is taken.
 
 Registers
 ---------
@@ -323,11 +323,14 @@ RC counters saturate at their largest value and clear when a read response takes
 Idle
 ----
 
-The port is idle while ``ENABLE`` is 0 or all four ``rx_losN`` are high. Every clock must keep running at the pins.
+The port is idle while ``ENABLE`` is 0 or all four ``rx_losN`` are high. Every clock must keep running at the pins. The sequence is counted in core cycles from cycle a, the first cycle in which ``ENABLE`` reads 0 or ``STATUS.LOS`` reads all ones.
 
-1. On entry, no new row starts. The row in progress leaves completely, ``out_valid`` goes low, and then the clocks of the lanes, the crossbar and the deskew controller are stopped inside the block.
-2. While idle, ``out_valid`` stays low, the management streams work, counters and alarms keep running, and ``STATUS.IDLE`` is set.
-3. On exit, the clocks start again while the lanes, the crossbar and the deskew controller are held in reset for 16 core cycles. The streams then start out of frame and the deskew controller in hunting.
+1. On entry, no new row starts and ``STATUS.IDLE`` is set from cycle a + 1. The row in progress leaves completely and ``out_valid`` goes low.
+2. The lanes, the crossbar and the deskew controller then run on through a drain of 34 cycles, which starts in cycle a + 3, or two cycles after the last word of the row in progress if that is later. Their clocks stop at the end of the drain.
+3. While idle, ``out_valid`` stays low, the management streams work, counters and alarms keep running, and ``STATUS.IDLE`` stays set. The stopped lanes keep their state, so ``LANE_ID0`` to ``LANE_ID3`` show the IDs that the streams held when the clocks stopped, also while ``ENABLE`` is 0 and ``IN_FRAME`` reads 0.
+4. The exit starts in the first cycle after the drain in which idle is no longer requested. From the next cycle the clocks run again, with the lanes, the crossbar and the deskew controller held in reset for 16 cycles, and ``STATUS.IDLE`` reads 0 from the cycle after the last of them. The streams then start out of frame and the deskew controller in hunting.
+
+A request that ends during the drain therefore still stops the clocks, and the exit follows at once. With no row in flight, ``ENABLE`` that reads 0 from cycle a to cycle b - 1 sets ``STATUS.IDLE`` from cycle a + 1 to the later of cycles a + 53 and b + 16.
 
 Leaving running because all lanes lost signal counts one loss of alignment. Leaving it because ``ENABLE`` went low does not.
 

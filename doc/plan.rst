@@ -487,7 +487,7 @@ Reference model
    * - ``python3 -m pytest model``
      - the model's own tests, in CI
 
-The model is timed in core cycles but is not cycle-exact. It assumes 8 cycles from an ``rx_clk`` word to its SRAM write, 4 cycles of flag delay and 2 cycles from the read command to the SRAM. These set when a row is read, not what it contains, and the figures above do not change by a word if the RTL differs by a few cycles. The model has no FIFO, idle, reset or management behaviour.
+The model is timed in core cycles but is not cycle-exact. It assumes 8 cycles from an ``rx_clk`` word to its SRAM write, 4 cycles of flag delay and 2 cycles from the read command to the SRAM. These set when a row is read, not what it contains, and the figures above do not change by a word if the RTL differs by a few cycles. The model has no FIFO, reset or management behaviour, and of idle only the timing of the sequence.
 
 Differences from the first estimates
 ------------------------------------

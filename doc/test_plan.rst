@@ -1,7 +1,7 @@
 Test plan
 =========
 
-The top-level testbench ``otlrx_tb`` drives ``otlrx`` only at its ports and is written from the interface specification and the deskew note. It builds an OTU4 stream of its own (FAS, MFAS counting frames, the rest from a seeded generator), distributes it over 20 logical lanes as ITU-T G.709 Annex C describes, delays each logical lane by its own number of bits, and bit-interleaves five lanes onto each physical lane in a random order. Every lane clock runs at the locked 1.4306 ns with its own phase and an offset of up to 10 ppm. The core clock takes ``+period_ns``. The bit offset of stream i is (i + b) mod 8, with b from 0 to 7 in the order of the runs below (both ``los_sweep`` runs use 7), so the aligning runs together put every stream at each of the eight offsets.
+The top-level testbench ``otlrx_tb`` drives ``otlrx`` only at its ports and is written from the interface specification and the deskew note. It builds an OTU4 stream of its own (FAS, MFAS counting frames, the rest from a seeded generator), distributes it over 20 logical lanes as ITU-T G.709 Annex C describes, delays each logical lane by its own number of bits, and bit-interleaves five lanes onto each physical lane in a random order. Every lane clock runs at the locked 1.4306 ns with its own phase and an offset of up to 10 ppm. The core clock takes ``+period_ns``. The bit offset of stream i is (i + b) mod 8, with b from 0 to 7 in the order of the runs below (``lane_ids`` uses 0 like ``workload``, both ``los_sweep`` runs use 7, and ``idle_timing`` sends no words), so the aligning runs together put every stream at each of the eight offsets.
 
 Each run is one ``+test=`` value, except ``los_sweep``, whose offsets are split over two runs by ``+sweep_from`` and ``+sweep_to``. A run prints ``BENCH PASS`` as its last line or stops at the first ``BENCH FAIL``, and a watchdog ends it after a simulated time set for each run.
 
@@ -43,7 +43,7 @@ Runs
      - DR-1, DR-2; idle
    * - ``idle_enable``
      - Zero skew and no gaps. ``CONTROL.ENABLE`` cleared during a row, all lanes lose signal while disabled, ``ENABLE`` set again while they are lost, signal back. Then a core reset alone in mid-row with a response half sent, and a read in the first cycle after.
-     - The first ``out_sof`` within 1,500 cycles of the FAS that completes the last confirmation. The row finishes on idle entry. ``IN_FRAME`` and ``LOF`` read 0 and the loss of frame timers are held while disabled, and ``LOF`` rises after ``LOF_TIME`` once ``ENABLE`` is set. One idle period with no ``LOSS_OF_ALIGNMENT``. After the core reset, reset values, no stale response and a clean realignment.
+     - The first ``out_sof`` within 1,500 cycles of the FAS that completes the last confirmation. The row finishes on idle entry. ``IN_FRAME`` and ``LOF`` read 0 and the loss of frame timers are held while disabled, and ``LOF`` rises after ``LOF_TIME`` once ``ENABLE`` is set. ``LANE_ID0`` to ``LANE_ID3`` keep the IDs while disabled, also once every lane has lost signal. One idle period with no ``LOSS_OF_ALIGNMENT``. After the core reset, reset values, no stale response and a clean realignment.
      - DR-1, DR-3; idle, resets, deskew scenario 3
    * - ``lane_los``
      - Five consecutive IDs per physical lane. One lane with ``rx_validN`` low for 300 cycles without loss of signal, one lost with ``rx_validN`` low, one lost with junk data. Later one physical lane is moved 65 words ahead of the others while rows are read, and back.
@@ -57,10 +57,18 @@ Runs
      - 400 ns of skew, five consecutive IDs per physical lane. The lane markers of two logical lanes ten IDs apart, on different physical lanes, are exchanged at two FAS positions each and later given back. While the port searches, a physical lane that carries neither stream loses signal for 8 ``rx_clkN`` cycles.
      - The burst ends after the row in progress. With both IDs exchanged, the two streams lie 1,020 words from the other 18, so every attempt to align gives up and no row may leave. ``STATUS`` shows aligning and never running, and ``LANE_ID0`` to ``LANE_ID3`` show the exchanged IDs. The loss of signal counts one ``LOS_EVENTS``, five ``OOF_EVENTS`` and no loss of alignment. Once the markers are back, one clean realignment, exactly one ``LOSS_OF_ALIGNMENT`` and four ``LLM_MISMATCHES`` on each of the two streams.
      - lane IDs, deskew note (exchange of lane markers)
+   * - ``lane_ids``
+     - 400 ns of skew. Every logical lane sends the marker of the ID ten above its own at two FAS positions in a row, then two or three markers of 240 or more, then its own marker twice, then markers of 240 or more, eight FAS positions in all. The stream whose change completes the turn held an ID of 1 to 9, so its old P is available at R = 0 and the turned P of the other 19 streams is not. The turn back ends on the stream ten lanes on, which meets the same condition.
+     - The burst ends after the row in progress at the first change, and nothing leaves until the last stream has changed. The port realigns on the turned IDs, with the first ``out_sof`` within 2,200 cycles of the completing marker (one frame and the skew at 12.875 cycles a word, the search and the read pipeline), and every word rebuilt through the turned map is bit-exact. ``LANE_ID0`` to ``LANE_ID3`` show the turned IDs. Exactly two ``LOSS_OF_ALIGNMENT`` and eight ``LLM_MISMATCHES`` on every stream.
+     - lane IDs, output stream; deskew note (flags after an ID change)
    * - ``los_sweep``
      - 200 ns of skew. Three physical lanes carry five consecutive IDs each, with one ID left out between them, so they can be disturbed in turn. ``rx_losN`` of one of them is raised for 8 ``rx_clkN`` cycles, placed so that the first ``rx_clkN`` edge that samples it falls d core cycles after the first word of a row, with d from 4 to 29, one value per realignment.
      - Rows start every 25 or 26 cycles, so the loss reaches the controller in every cycle of a row. Every burst ends on a whole row of 20 words. Each pulse counts one ``LOS_EVENTS``, five ``OOF_EVENTS`` and one ``LOSS_OF_ALIGNMENT``, and is followed by a clean realignment.
      - DR-4; deskew note (``rx_losN`` swept over a row)
+   * - ``idle_timing``
+     - No words on any lane, so no stream comes in frame and no row is in flight. ``CONTROL.ENABLE`` cleared and set again by two writes with reads of registers 0 onwards between them, so that it reads 0 for 2, 19, 36, 37, 38, 39 and 206 cycles, each pulse followed by 30 reads of ``STATUS`` with ``mgmt_out_ready`` high. Then ``LOF_TIME`` of 131,200 cycles, above 2^17, and all four ``rx_losN`` high.
+     - Every ``CONTROL`` and ``STATUS`` word against the cycle it was formed in, taken from the cycles in which the responses leave. ``STATUS.IDLE`` from the cycle after ``ENABLE`` reads 0 to the later of 53 cycles after that and 16 cycles after ``ENABLE`` reads 1 again, and the reads must reach past its fall. ``LOF`` clear 500 cycles before ``LOF_TIME`` has passed since the last pulse and set on every stream 500 cycles after.
+     - idle (drain and exit lengths), registers (``LOF_TIME`` above 2^17)
    * - ``mgmt``
      - Reads of every address, writes of all ones everywhere, write and read pairs in successive packets, each error status at its boundaries, reads with data words right after a refused header, responses held back, a core reset inside a request and inside a response. ``rx_losN`` pulses on two lanes while ``LOS_EVENTS`` is read back to back. One lane clock at 0.5 ns for 200 cycles.
      - Register reset values and access types, unused addresses read 0, the header-alone responses, partial writes for status 4, ``mgmt_in_ready`` dropping while responses wait, no word of a packet cut by reset. The ``LOS_EVENTS`` reads sum to the edges sent, even where a read meets an edge. ``FIFO_OVERFLOWS`` counts the dropped words.
@@ -71,7 +79,7 @@ The design review rows DR-8 to DR-12 are budgets and floorplan matters, and no b
 Run list and run time
 ---------------------
 
-The sign-off command runs the bench once for each row below. The figures are those of the section Sign-off testbench in Verification, from ``signoff run signoff/otlrx.toml -D views=rtl --only lock,design,bench`` at ``-j 4`` with other jobs on the machine, where every run passed:
+The sign-off command runs the bench once for each row below. The figures come from ``signoff run signoff/otlrx.toml --only lock,design,bench,coverage,mutants -j 4`` with other jobs on the machine, where every run passed:
 
 .. list-table::
    :header-rows: 1
@@ -83,31 +91,35 @@ The sign-off command runs the bench once for each row below. The figures are tho
    * - ``workload``
      - ``+test=workload``
      - 117 us
-     - 5.0 s
+     - 5.2 s
    * - ``rx_reset``
      - ``+test=rx_reset``
      - 157 us
-     - 5.4 s
+     - 5.5 s
    * - ``idle_los``
      - ``+test=idle_los``
      - 112 us
-     - 3.7 s
+     - 4.1 s
    * - ``idle_enable``
      - ``+test=idle_enable``
      - 156 us
-     - 5.3 s
+     - 5.9 s
    * - ``lane_los``
      - ``+test=lane_los``
      - 124 us
-     - 3.9 s
+     - 5.2 s
    * - ``fas_llm``
      - ``+test=fas_llm``
      - 157 us
-     - 5.6 s
+     - 6.2 s
    * - ``llm_exchange``
      - ``+test=llm_exchange``
      - 144 us
-     - 4.5 s
+     - 5.5 s
+   * - ``lane_ids``
+     - ``+test=lane_ids``
+     - 257 us
+     - 9.4 s
    * - ``los_sweep`` 4 to 16
      - ``+test=los_sweep +sweep_from=4 +sweep_to=16``
      - 468 us
@@ -115,13 +127,17 @@ The sign-off command runs the bench once for each row below. The figures are tho
    * - ``los_sweep`` 17 to 29
      - ``+test=los_sweep +sweep_from=17 +sweep_to=29``
      - 468 us
-     - 16.2 s
+     - 15.8 s
+   * - ``idle_timing``
+     - ``+test=idle_timing``
+     - 118 us
+     - 1.5 s
    * - ``mgmt``
      - ``+test=mgmt``
      - 2 us
-     - 0.1 s
+     - 0.2 s
 
-The runs took 64 s together. That is above the 40 s that the sign-off command advises for all runs, because gate-level simulation and the mutant check repeat them. Every run stays well inside its own limit of 40 s. The 26 offsets of the sweep need 26 realignments, which is why it is split in two. Under a lighter load each half takes about 11 s.
+The runs took 77 s together. That is above the 40 s that the sign-off command advises for all runs, because gate-level simulation and the mutant check repeat them. Every run stays well inside its own limit of 40 s. The 26 offsets of the sweep need 26 realignments, which is why it is split in two. Under a lighter load each half takes about 11 s. ``lane_ids`` is the longest of the other runs because eight mismatches on a stream need eight of its FAS positions, 160 frames after the first alignment. ``idle_timing`` sends no words and leaves the line source still, so its 118 us of loss of frame timing cost little.
 
 Readings of the specification
 -----------------------------
@@ -132,7 +148,23 @@ Not covered
 -----------
 
 - Saturation of the RC counters, which takes 65,535 events.
-- ``ENABLE`` cleared and set again before idle is reached. It needs a further realignment, and the run time does not allow it.
-- Output with an exchanged lane map. In ``llm_exchange`` the exchanged streams lie 1,020 words from the others, so the port cannot align until the markers are given back.
+- ``ENABLE`` cleared and set again before idle is reached while a row is in flight. ``idle_timing`` covers the case with no row in flight, and with traffic it needs a further realignment.
+- Output with an exchanged lane map. In ``llm_exchange`` the exchanged streams lie 1,020 words from the others, so the port cannot align until the markers are given back. A map turned as a whole is rebuilt in ``lane_ids``.
 - Rows at exactly ``ROW_SPACING``. Traffic within the lane rate never leaves data waiting, so rows are paced by the data.
 - A request header with more than one fault, whose status the specification leaves open.
+
+Mutants the bench does not catch
+--------------------------------
+
+A few mutants of the sign-off draw change nothing that the ports can show. We answer them with the reason instead of a test:
+
+- The low bit of the flag difference D held at 1. Every bound of both flags is even (2, 58 and 1,020 words, and the same less 2,040), so no value of D crosses a bound through its low bit.
+- The crossbar's copy of ``row_sof`` loaded in every cycle without a row start instead of at one. ``row_sof`` changes only together with ``row_start``, or in a reset that also empties the row pipeline, and rows start at least 23 cycles apart, so the last slice sees the same value.
+- The response credit ignored for the last word of a write. The decoder takes a write's header only with a free response slot, and a write forms no response word before its last word, so the slot is still free when that word comes.
+- A bit of the aligner's byte position while it searches. No buffer word is written before the search ends, and the hit that ends it loads the marker position.
+- The lane map loaded outside hunting with ``quiet`` instead of inside. After an ID change the first attempt to align then ends in its first cycle, the map is loaded on the way out, and the next attempt starts two cycles later on the same flags, so R, the first row and every count stay the same.
+
+Two more show only on one stream and in one case:
+
+- The ID check of ``avail`` in one writer. Without it, the stream whose ID change or return to frame completes a permutation offers ``avail`` from its old P until its FAS word sets the new one, and the first flag sample of the search takes it. ``lane_ids`` builds this case on two of the 20 streams, where the port then realigns several frames late, past the 2,200-cycle limit. A turn for each stream would take about 40 frames more per stream, which the run time does not allow.
+- The load of the ID that P was counted from, moved early in one writer. It opens the same gap for two or three cycles, which at line rate fall between the first flag sample of the search and the next. The search could take them only if an ``rx_validN`` gap held back the last byte of the FAS word on the stream that completes a permutation.

@@ -337,10 +337,18 @@ All ten runs pass with ``signoff run signoff/otlrx.toml -D views=rtl --only lock
      - PASS
      - 2 us
      - 0.1 s
+   * - ``lane_ids``
+     - PASS
+     - 257 us
+     - 9.4 s
+   * - ``idle_timing``
+     - PASS
+     - 118 us
+     - 1.5 s
 
-The runs took 64 s together, above the 40 s that the sign-off command advises for all runs, because gate-level simulation and the mutant check repeat them. Every run stays well inside its own limit of 40 s. Built and run alone under a lighter load, the sweep took 24 s as one run, and each half takes about 11 s.
+The twelve runs took 77 s together (``signoff run signoff/otlrx.toml --only lock,design,bench,coverage,mutants``, at ``-j 4`` on a loaded machine). The first ten took 64 s together, above the 40 s that the sign-off command advises for all runs, because gate-level simulation and the mutant check repeat them. Every run stays well inside its own limit of 40 s. Built and run alone under a lighter load, the sweep took 24 s as one run, and each half takes about 11 s.
 
-We ran the mutant check on the ten runs with ``signoff run signoff/otlrx.toml -D views=rtl --only mutants`` (at ``-j 4``, 17 minutes). With no mutant on, every run passes on the RTL as Yosys reads it. The figures equal those of the mutant check baseline, so the new runs raise neither:
+The mutant check on the twelve runs, in the CI group ``signoff run signoff/otlrx.toml --only lock,design,bench,coverage,mutants`` (at ``-j 4``), catches 26 of 30. ``lane_ids`` turns every lane's ID and gives it back, so that one stream's change alone completes a new set of IDs, and ``idle_timing`` checks the idle sequence cycle by cycle against the Idle section of the interface specification (34 cycles of drain, then 16 cycles of reset). ``idle_enable`` also checks that the lane ID registers hold while the port is disabled:
 
 .. list-table::
    :header-rows: 1
@@ -350,15 +358,15 @@ We ran the mutant check on the ten runs with ``signoff run signoff/otlrx.toml -D
      - Bar
      - Proved equivalent
    * - all modules
-     - 22 of 30
+     - 26 of 30
      - 26
      - 2
    * - control logic
-     - 15 of 20
+     - 17 of 20
      - 14
      - 2
 
-The check therefore stays open on its first bar, as ``signoff/pending`` records. With the partition views that CI uses (below), the check sets the survivor on the request credit aside by rule and draws another, which ``idle_los`` catches, so it counts 23 of 30 there. Three of the 13 survivors sit on the lane ID path: the load condition of the lane map, the ID guard on ``avail`` in one writer, and the new-ID match in one aligner. Only two or three streams change their ID in ``fas_llm`` and ``llm_exchange``, and while one stream of a pair has changed, the duplicate IDs already end any attempt to align.
+The check passes both bars. The seven survivors of both draws, and why no run catches them, are listed under Mutants the bench does not catch in the test plan. With ten runs the check caught 22 of 30 and 15 of 20.
 
 Coverage
 --------
@@ -394,4 +402,4 @@ The bar is 90% for both. The first row was measured with the sweep as one run, a
 
 The one point still missed is the search limit of the find phase in ``otl_deskew`` (``steps == STEPS_LAST`` while no lane is available). A stream is available at R when P - R, modulo 2040, lies between 2 and 1019. For any P this holds at one of the 20 frame starts that the find phase visits, and P moves only a few words during the search. Find therefore ends at the first available stream, unless the flags of every stream are low. That happens only out of frame or after an ID change, and both end the attempt as a loss first. No input reaches this limit. The pass-phase limit has the same text on its own line and is reached, so an exclusion by text would take out a covered point as well, and we leave the find-phase point counted.
 
-CI runs coverage in ``make ci-bench`` together with the lock, design, bench and mutant checks. Its command with the default partition views, ``signoff run signoff/otlrx.toml --only lock,design,bench,coverage,mutants`` at ``-j 4`` on a shared machine, took 15.8 minutes: 13 s for the design check, 157 s for the bench, 149 s for coverage and 945 s for the mutants. Coverage gives the same figures there.
+CI runs coverage in ``make ci-bench`` together with the lock, design, bench and mutant checks. Its command with the default partition views, ``signoff run signoff/otlrx.toml --only lock,design,bench,coverage,mutants`` at ``-j 4`` on a shared machine, took 15.7 minutes with the twelve runs: 33 s for the design check, 202 s for the bench, 211 s for coverage and 941 s for the mutants. Coverage reads 99.76% of lines and 99.71% of branches there.

@@ -140,6 +140,8 @@ def derived_figures(width=SLICE_WIDTH, skew_ns=400.0):
         "xbar_gbps": xbar_gbps,
         "xbar_over_line": xbar_gbps / OTU4_GBPS,
         "width_accepted": width_accepted(width),
+        "idle_drain_cycles": latency_for(width) + LOGICAL_LANES + 8,
+        "idle_wake_cycles": IDLE_WAKE_CYCLES,
     }
 
 
@@ -722,6 +724,50 @@ def receive(phys, row_spacing=ROW_SPACING):
     reception = Reception(framings, buffers)
     Controller(buffers, row_spacing).run(reception)
     return reception
+
+
+# IDLE SEQUENCE
+
+# Core cycles of the idle sequence. The drain covers a row's flight from the
+# buffer read through the crossbar and 8 cycles for a loss of signal to reach
+# the top's registers before the lanes stop.
+IDLE_ENTRY_CYCLES = 2
+IDLE_DRAIN_CYCLES = latency_for(SLICE_WIDTH) + LOGICAL_LANES + 8
+IDLE_WAKE_CYCLES = 16
+
+
+@dataclass
+class IdleSequence:
+    idle_first: int                         # first cycle with STATUS.IDLE set
+    drain_first: int
+    drain_last: int                         # last cycle in which the partitions are clocked
+    exit_cycle: int                         # first cycle after the drain without the request
+    wake_first: int                         # first cycle of the exit reset
+    idle_last: int                          # last cycle of the exit reset and of STATUS.IDLE
+
+
+def idle_sequence(request_first, request_end, last_word=None):
+    """Idle is requested from cycle request_first to request_end - 1 (ENABLE at 0,
+    or every lane with loss of signal). last_word is the last cycle with out_valid
+    of a row in flight at entry, if there is one."""
+    drain_first = request_first + IDLE_ENTRY_CYCLES + 1
+    if last_word is not None:
+        drain_first = max(drain_first, last_word + 2)
+    drain_last = drain_first + IDLE_DRAIN_CYCLES - 1
+    exit_cycle = max(drain_last + 1, request_end)
+    return IdleSequence(
+        idle_first=request_first + 1,
+        drain_first=drain_first,
+        drain_last=drain_last,
+        exit_cycle=exit_cycle,
+        wake_first=exit_cycle + 1,
+        idle_last=exit_cycle + IDLE_WAKE_CYCLES,
+    )
+
+
+def idle_status(cycle, request_first, request_end, last_word=None):
+    sequence = idle_sequence(request_first, request_end, last_word)
+    return sequence.idle_first <= cycle <= sequence.idle_last
 
 
 # CHECKS

@@ -304,6 +304,28 @@ def test_short_gaps_are_absorbed_and_long_gaps_lose_alignment():
     assert gap_ns < reception.bursts[0][-1].cycle * m.CORE_PERIOD_NS < gap_ns + 150.0
 
 
+# IDLE SEQUENCE
+
+def test_short_enable_pulse_completes_the_drain_then_wakes():
+    s = m.idle_sequence(100, 102)
+    assert (s.idle_first, s.drain_first, s.drain_last) == (101, 103, 136)
+    assert (s.exit_cycle, s.wake_first, s.idle_last) == (137, 138, 153)
+    assert s.idle_last - s.idle_first + 1 == 53
+    assert [m.idle_status(c, 100, 102) for c in (100, 101, 153, 154)] == [False, True, True, False]
+
+
+def test_request_past_the_drain_sets_the_exit():
+    assert m.idle_sequence(0, 37).idle_last == 53
+    assert m.idle_sequence(0, 38).idle_last == 54
+    assert m.idle_sequence(0, 206).idle_last == 222
+
+
+def test_drain_waits_for_the_last_word_of_a_row():
+    s = m.idle_sequence(0, 5000, last_word=15)
+    assert (s.drain_first, s.drain_last) == (17, 50)
+    assert m.idle_sequence(0, 5000, last_word=0).drain_first == 3
+
+
 # DERIVED FIGURES
 
 def test_figures_at_the_planned_width():
@@ -329,6 +351,7 @@ def test_figures_at_the_planned_width():
     assert f["row_word_pct"] == pytest.approx(87.0, abs=0.05)
     assert f["xbar_over_line"] == pytest.approx(6.44, abs=0.005)
     assert f["max_skew_ns"] == pytest.approx(630, abs=1)
+    assert f["idle_drain_cycles"] == m.IDLE_DRAIN_CYCLES == 34 and f["idle_wake_cycles"] == 16
 
 
 def test_accepted_slice_widths():

@@ -4,7 +4,7 @@ module otlrx_tb;
 
   localparam int MAX_ROW_GAP = 64;     // cycles between row starts at full rate, with margin
 
-  typedef enum int {LINE_DATA, LINE_QUIET, LINE_JUNK} line_mode_e;
+  typedef enum int {LINE_DATA, LINE_QUIET, LINE_JUNK, LINE_OFF} line_mode_e;
   typedef enum int {OUT_QUIET, OUT_FREE, OUT_STEADY} out_mode_e;
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_HOLD} ready_mode_e;
 
@@ -211,6 +211,12 @@ module otlrx_tb;
   // Held words come in bursts of 24 rx_clk cycles, short of the 64 core cycles that take a lane out of frame.
   function automatic void line_step(input int phy, output logic [39:0] data, output logic valid);
     line_cycles[phy]++;
+    // No words, and the source does not move on
+    if (line_mode[phy] == LINE_OFF) begin
+      data = '0;
+      valid = 1'b0;
+      return;
+    end
     if (pause_slots[phy] > 0 && line_cycles[phy] % 48 < 24) begin
       pause_slots[phy]--;
       data = junk_word();
@@ -619,6 +625,7 @@ module otlrx_tb;
   logic [31:0] expect_request [$];        // request header that each expected word answers
   int          expect_address [$];        // register of each expected word, -1 for a header
   logic [31:0] received_words [$];
+  longint      received_cycles [$];       // core cycle in which each response word was taken
 
   ready_mode_e ready_mode = READY_ALWAYS;
   int          ready_low_percent = 30;
@@ -676,6 +683,7 @@ module otlrx_tb;
     int          address;
     string       what;
     received_words.push_back(word);
+    received_cycles.push_back(cycle);
     if (expect_words.size() == 0)
       fail($sformatf("response word %08h with no response outstanding", word));
     expected = expect_words.pop_front();
@@ -831,11 +839,13 @@ module otlrx_tb;
 
   // EXPECTED REGISTER CONTENTS
 
+  int id_turn = 0;    // added to the lane ID of every stream while the markers are turned
+
   function automatic logic [31:0] lane_id_value(input int phy);
     logic [31:0] value;
     value = '0;
     for (int s = 0; s < STREAMS_PER_PHY; s++)
-      value[5 * s +: 5] = 5'(stream_lane[STREAMS_PER_PHY * phy + s]);
+      value[5 * s +: 5] = 5'((stream_lane[STREAMS_PER_PHY * phy + s] + id_turn) % LOGICAL_LANES);
     return value;
   endfunction
 
@@ -1263,6 +1273,12 @@ module otlrx_tb;
     check_counters();
   endtask
 
+  // The lanes stop in idle, so LANE_ID0 to LANE_ID3 keep the IDs that the streams had.
+  task automatic check_lane_ids(input string what);
+    mgmt_expect(REG_LANE_ID, '{lane_id_value(0), lane_id_value(1), lane_id_value(2), lane_id_value(3)}, '{'1, '1, '1, '1});
+    mgmt_wait($sformatf("lane IDs %s", what));
+  endtask
+
   // The first out_sof must follow the FAS that completes the last confirmation within 1,500 cycles.
   // At zero skew a later one shows read flags that are one cycle stale.
   task automatic check_first_alignment();
@@ -1308,6 +1324,7 @@ module otlrx_tb;
     mgmt_wait("status when disabled");
     wait_cycles(2600);
     check_register(REG_LOF, 32'h0, '1);
+    check_lane_ids("while disabled");
     check_counters();
 
     for (int phy = 0; phy < PHY_LANES; phy++) begin
@@ -1318,6 +1335,7 @@ module otlrx_tb;
       allow_events(REG_OOF_EVENTS + stream, 0, 1);
     wait_cycles(100);
     check_register(REG_STATUS, 32'h1F, 32'h1F);
+    check_lane_ids("with every lane lost while disabled");
     write_register(REG_CONTROL, 32'h1);
     wait_cycles(1500);
     mgmt_expect(REG_STATUS, '{32'h1F, 32'h0, 32'h0}, '{32'h1F, '1, '1});
@@ -1717,6 +1735,87 @@ module otlrx_tb;
     check_counters();
   endtask
 
+  // Every logical lane takes the ID ten above its own from two equal markers, keeps it through
+  // markers of 240 or more, and takes its own back the same way, so every stream counts eight
+  // mismatches. Turning every ID by the same amount moves every P by the same number of frames, so
+  // the port must realign on the turned IDs and rebuild the same stream. From the first change to
+  // the last, two streams share an ID and no row may leave.
+  //   marker   ID+10   ID+10   240+ (2 or 3)   own   own   240+ (2 or 1)
+  //   lane ID          ID+10                         own
+  // The last change of each turn completes the permutation while that stream's P still counts
+  // from its old ID. The turns are placed so that this old P is available at R = 0 and the P of
+  // the other 19 streams is not, and the second turn ends on the stream ten lanes on, so the two
+  // completing streams differ. The port must still realign within one frame and the skew.
+  localparam int REALIGN_CYCLES = 2200;    // 137 words at 12.875 cycles, the search and the read pipeline
+
+  task automatic run_lane_ids();
+    longint start;
+    longint frame;
+    longint turned;
+    longint given_back;
+    int     last [2];
+    int     extra;
+    int     turned_id;
+    real    marker_time;
+    real    cycles;
+    wait_realigned("after power-up", 80.0);
+    wait_frames(2);
+    check_running(32'h0);
+    check_counters();
+
+    // The first turn ends on a lane with ID 1 to 9, the second on the lane ten IDs on
+    start = source_frame_max() + 2;
+    while ((start + LOGICAL_LANES - 1) % LOGICAL_LANES == 0 || (start + LOGICAL_LANES - 1) % LOGICAL_LANES > 9)
+      start++;
+    last[0] = int'((start + LOGICAL_LANES - 1) % LOGICAL_LANES);
+    last[1] = (last[0] + LOGICAL_LANES / 2) % LOGICAL_LANES;
+
+    // Markers of 240 or more carry the lane ID in force, mod 20, where they can
+    for (int lane = 0; lane < LOGICAL_LANES; lane++) begin
+      turned = start + LOGICAL_LANES + (lane - int'(start % LOGICAL_LANES) + LOGICAL_LANES) % LOGICAL_LANES;
+      given_back = start + 5 * LOGICAL_LANES + LOGICAL_LANES / 2
+                 + (lane - int'((start + LOGICAL_LANES / 2) % LOGICAL_LANES) + LOGICAL_LANES) % LOGICAL_LANES;
+      extra = int'((given_back - turned) / LOGICAL_LANES) - 2;
+      turned_id = (lane + LOGICAL_LANES / 2) % LOGICAL_LANES;
+      for (int k = 0; k < 8; k++) begin
+        frame = turned - LOGICAL_LANES + LOGICAL_LANES * k;
+        if (k < 2)
+          llm_value[frame] = 8'((frame + LOGICAL_LANES / 2) % LLM_MODULUS);
+        else if (k < 2 + extra)
+          llm_value[frame] = 8'(LLM_MODULUS + (turned_id < 16 ? turned_id : random_below(6, 16)));
+        else if (k >= 4 + extra)
+          llm_value[frame] = 8'(LLM_MODULUS + (lane < 16 ? lane : random_below(6, 16)));
+      end
+      expect_events(REG_LLM_MISMATCHES + lane_stream[lane], 8);
+    end
+    note($sformatf("lane markers turned by ten from frame %0d, the turns completed by lanes %0d and %0d", start, last[0], last[1]));
+    expect_events(REG_LOSS_OF_ALIGNMENT, 2);
+
+    for (int turn = 0; turn < 2; turn++) begin
+      frame = turn == 0 ? start + LOGICAL_LANES : start + 5 * LOGICAL_LANES + LOGICAL_LANES / 2;
+      wait_source_frame(frame - 1);
+      out_mode = OUT_FREE;
+      wait_marker_sent((last[turn] + 1) % LOGICAL_LANES, frame);
+      wait_cycles(200);
+      out_mode = OUT_QUIET;
+      wait_marker_sent(last[turn], frame + LOGICAL_LANES - 1);
+      marker_time = last_marker[last[turn]];
+      id_turn = turn == 0 ? LOGICAL_LANES / 2 : 0;
+      wait_cycles(64);
+      wait_realigned(turn == 0 ? "on the turned lane IDs" : "on the lane IDs given back", 8.0);
+      cycles = (sof_time - marker_time) / clk_period;
+      note($sformatf("first out_sof %0.0f cycles after the marker of lane %0d completed the permutation", cycles, last[turn]));
+      if (cycles > REALIGN_CYCLES)
+        fail($sformatf("first out_sof %0.0f cycles after the marker that completed the permutation, limit %0d", cycles, REALIGN_CYCLES));
+      wait_frames(2);
+      check_running(32'h0);
+    end
+    wait_source_frame(start + 8 * LOGICAL_LANES + 1);
+    wait_frames(1);
+    check_running(32'h0);
+    check_counters();
+  endtask
+
   // A loss of signal on one physical lane swept over 26 consecutive core cycles of a row. Offset d
   // puts the rx_clkN edge that first samples rx_losN high in the core cycle that ends d rising
   // edges after the edge that put out the first word of a row. Rows start every 25 or 26 cycles,
@@ -1790,6 +1889,133 @@ module otlrx_tb;
     data[119:80] = {8'hF6, 8'hF6, 8'h28, 8'h28, marker};
     block_patch[frame * FRAME_BLOCKS + block] = data;
   endfunction
+
+  // IDLE SEQUENCE
+  // With no row in flight, counted from the first cycle in which ENABLE reads 0: STATUS.IDLE from the
+  // next cycle, the drain from the third, then the first cycle after the drain without a request
+  // and 16 cycles of reset.
+  localparam int IDLE_DRAIN_CYCLES = 34;
+  localparam int IDLE_WAKE_CYCLES  = 16;
+  localparam int LONG_LOF_TIME     = 131200;   // above 2^17 cycles
+
+  // STATUS.IDLE in cycle 'at' while ENABLE reads 0 from cycle 'low' to cycle 'high' - 1
+  function automatic bit idle_expected(input longint at, input longint low, input longint high);
+    longint last;
+    last = low + 3 + IDLE_DRAIN_CYCLES + IDLE_WAKE_CYCLES;
+    if (high + IDLE_WAKE_CYCLES > last)
+      last = high + IDLE_WAKE_CYCLES;
+    return at > low && at <= last;
+  endfunction
+
+  // ENABLE cleared and set again by two writes, with reads from register 0 of the given lengths
+  // between them, then reads of STATUS back to back. With mgmt_out_ready high every response word
+  // leaves the same number of cycles after it is formed, so the cycles in which the words leave
+  // stand for the cycles in which they were formed. Returns the first cycle with ENABLE at 1 again.
+  task automatic enable_pulse(input int counts [$], input int polls, output longint high);
+    int          address [$];        // register of each response word, -1 for a read header, -2 for a write's
+    longint      low;
+    longint      at;
+    logic [31:0] expected;
+
+    mgmt_wait("requests ahead of the ENABLE pulse");
+    received_words.delete();
+    received_cycles.delete();
+    write_request(REG_CONTROL, 32'h0, address);
+    foreach (counts[k]) begin
+      read_request(REG_ID, counts[k]);
+      address.push_back(-1);
+      for (int i = 0; i < counts[k]; i++)
+        address.push_back(REG_ID + i);
+    end
+    write_request(REG_CONTROL, 32'h1, address);
+    repeat (polls) begin
+      read_request(REG_STATUS, 1);
+      address.push_back(-1);
+      address.push_back(REG_STATUS);
+    end
+    mgmt_wait("ENABLE pulse");
+
+    low = -1;
+    high = -1;
+    foreach (address[i]) begin
+      if (address[i] == -2) begin
+        if (low < 0)
+          low = received_cycles[i] + 1;
+        else
+          high = received_cycles[i] + 1;
+      end
+    end
+    if (received_cycles.size() != address.size() || high < 0)
+      fail($sformatf("ENABLE pulse: %0d response words for %0d expected", received_cycles.size(), address.size()));
+    if (idle_expected(received_cycles[received_cycles.size() - 1] - 1, low, high))
+      fail($sformatf("ENABLE pulse: the last read is formed %0d cycles after ENABLE fell, before STATUS.IDLE clears",
+                     received_cycles[received_cycles.size() - 1] - low));
+    foreach (address[i]) begin
+      at = received_cycles[i];
+      if (address[i] == REG_CONTROL)
+        expected = (at >= low && at < high) ? 32'h0 : 32'h1;
+      else if (address[i] == REG_STATUS)
+        expected = idle_expected(at, low, high) ? 32'h10 : 32'h0;
+      else
+        continue;
+      if (received_words[i] != expected)
+        fail($sformatf("%s formed %0d cycles after ENABLE fell (ENABLE low for %0d cycles) reads %08h, expected %08h",
+                       register_name(address[i]), at - low, high - low, received_words[i], expected));
+    end
+    note($sformatf("ENABLE low for %0d cycles, STATUS.IDLE checked up to %0d cycles after its fall", high - low,
+                   received_cycles[received_cycles.size() - 1] - low));
+  endtask
+
+  // Write of one register, with its response header marked -2 in 'address'.
+  function automatic void write_request(input int register, input logic [31:0] value, ref int address [$]);
+    mgmt_write(register, '{value});
+    address.push_back(-2);
+  endfunction
+
+  // Read whose words are judged by the caller: only the header is checked as it arrives.
+  function automatic void read_request(input int register, input int count);
+    logic [31:0] values [$];
+    logic [31:0] masks [$];
+    repeat (count) begin
+      values.push_back('0);
+      masks.push_back('0);
+    end
+    mgmt_expect(register, values, masks);
+  endfunction
+
+  // Idle entry and exit by ENABLE with no traffic, cycle by cycle, then loss of frame after a
+  // LOF_TIME above 2^17 cycles. No stream comes in frame, so the controller stays hunting and no
+  // row is ever in flight.
+  task automatic run_idle_timing();
+    int     reads [$][$];
+    longint high;
+    out_mode = OUT_QUIET;
+    check_reset_values();
+    mgmt_wait("reset values");
+    wait_cycles(20);
+
+    // Pulses that end well before the drain does, and around its end
+    reads = '{'{}, '{16}, '{16, 16}, '{16, 15, 1}, '{16, 16, 1}, '{16, 16, 2}};
+    foreach (reads[i]) begin
+      enable_pulse(reads[i], 30, high);
+      wait_cycles(20);
+    end
+
+    // A long pulse, after which the loss of frame timers restart from zero
+    write_register(REG_LOF_TIME, LONG_LOF_TIME);
+    reads = '{'{16, 16, 16, 16, 16, 16, 16, 16, 16, 16, 16, 16}};
+    enable_pulse(reads[0], 30, high);
+    check_register(REG_LOF, 32'h0, '1);
+    for (int phy = 0; phy < PHY_LANES; phy++)
+      set_los(phy, 1'b1, LINE_OFF);
+    while (cycle < high + LONG_LOF_TIME - 500)
+      wait_cycles(100);
+    check_register(REG_LOF, 32'h0, '1);
+    while (cycle < high + LONG_LOF_TIME + 500)
+      wait_cycles(100);
+    check_register(REG_LOF, ALL_STREAMS, '1);
+    check_counters();
+  endtask
 
   // Management packets, every error status, back-pressure and core resets inside packets. It ends
   // long before any stream can be in frame, so no row may leave.
@@ -2055,6 +2281,14 @@ module otlrx_tb;
         skew_ns = 200.0;
         spaced_lanes = 1'b1;
       end
+      "lane_ids": begin
+        watchdog_us = 300.0;
+        skew_ns = 400.0;
+      end
+      "idle_timing": begin
+        watchdog_us = 140.0;
+        line_mode = '{default: LINE_OFF};
+      end
       "mgmt":        watchdog_us = 10.0;
       default: begin
         $display("BENCH FAIL unknown test %s", test);
@@ -2072,6 +2306,8 @@ module otlrx_tb;
       "fas_llm":     run_fas_llm();
       "llm_exchange": run_llm_exchange();
       "los_sweep":   run_los_sweep();
+      "lane_ids":    run_lane_ids();
+      "idle_timing": run_idle_timing();
       default:       run_mgmt();
     endcase
     mgmt_wait("last requests");
