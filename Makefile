@@ -116,6 +116,14 @@ flat-timing: $(FINAL_VIEWS)
 	$(PYTHON) tests/flat/run.py --fault tests/cases/flat_clock_delay.json
 	$(PYTHON) tests/flat/run.py
 
+# Hold buffers of each level by the class of endpoint they serve (a report).
+.PHONY: hold-buffers
+hold-buffers: $(FINAL_VIEWS)
+	for level in $(LEVELS); do $(PYTHON) tests/hold_buffers.py $$level || exit 1; done
+	@if $(PYTHON) tests/hold_buffers.py otl_lane --database $(BUILD)/otl_lane/3_place.odb \
+	  --counts tests/cases/hold_buffers_placed.json >/dev/null 2>&1; then \
+	  echo "hold_buffers.py passed a placed lane with no hold buffer"; exit 1; fi
+
 idle-power: $(FINAL_VIEWS)
 	$(PYTHON) tests/power/run.py --stage synth --fault tests/cases/power_gates_open.json
 	$(PYTHON) tests/power/run.py
