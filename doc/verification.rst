@@ -181,72 +181,189 @@ The sign-off testbench runs under Verilator inside ``tests/power/power_window.sv
 
 A window that leaves its state before it closes fails the run. The model is traced as VCD because a build with Verilator's SAIF trace (5.046) never aligned in any of the three runs, while the same build with VCD or without a trace behaves as the RTL does.
 
-OpenSTA then reads the TT Liberty of every Vt flavour, the typical-only SRAM view, the same netlists, ``flow/sdc/otlrx_func.sdc`` and, at the final stage, the ``6_final.spef`` of each level (a partition's under its instance). The toggle rate and the share of time high of every net bit in the VCD are set on the net's driver pin, and the clock ports keep the rates of the SDC. Standard-cell power is the total less the 20 SRAM instances, whose power is reported apart. The run fails when:
+OpenSTA then reads the TT Liberty of every Vt flavour, the typical-only SRAM view, the same netlists and ``flow/sdc/otlrx_func.sdc``. At the final stage it also reads the ``6_final.spef`` of each level, the top's first and then each partition's under its instance, so that a net across a partition edge carries the wire of both sides. In the other order the partition's side is lost, and a net driven from inside a partition loses all its wire. The toggle rate and the share of time high of every net bit in the VCD are set on the net's driver pin, and the clock ports keep the rates of the SDC.
+
+The power of every leaf instance is written out with its group and added up for each lane copy, the crossbar and the top's own cells. A cell with a clock on one of its outputs is clock network (tree buffers and clock gates), a register is sequential, and the rest is combinational. Leakage is taken out of each group and reported on its own, and the 20 SRAMs are reported apart. Standard-cell power is the sum over all other instances. The run fails when:
 
 - either idle window is above 15% of ``full``,
 - ``clk`` or an ``rx_clkN`` does not toggle at its rate in a window, ``full`` carries no output word, or the design does not hold 20 SRAMs,
 - a driver pin has no net in the VCD, its activity does not reach the power analysis, or the analysis caps its toggle rate,
+- the instance table leaves out a lane copy, the crossbar or the top, or differs by more than 0.1% from the groups of the power report,
 - a file is missing, a line of the VCD or of the reports is not parsed, or a tool crashes or times out.
 
-The power analysis never reaches the SRAM read data and the cells fed only by it (1,472 pins), so their power is missing from ``full``. SRAM reads stop in idle, which leaves the ratio on the safe side, and these pins are counted apart rather than failed.
+These table checks were seen to fail on an instance table without the crossbar's lines, on one with an unparsed line and on one with its last 5,000 lines cut.
 
-OpenSTA caps a pin's toggle rate at one transition per slew. In the synthesized netlists each clock gate drives its whole branch, with slews up to 4.4 ns, which cut the clock rate of every gated flop to 1/7 in ``full`` and gave a ratio of 24% at synthesis. At ``--stage synth`` every pin on a clock net is therefore given a slew of 40 ps, as a built tree would have. The final stage takes the slews of the routed tree.
+The power analysis never reaches the SRAM read data and the cells fed only by it (1,472 pins, the 320 SRAM outputs and 48 inverters of each lane), so they read no toggles in ``full``. The lane's sign-off power table, which annotates every pin, puts 0.3 uW on those 48 inverters (``make signoff-otl_lane``), so these pins are counted apart rather than failed.
+
+OpenSTA caps a pin's toggle rate at one transition per slew. For power, it also rates every pin of an ideal clock at the clock's transition from the SDC (0 ps here) instead of the slew of its net. In the synthesized netlists each clock gate drives its whole branch, with slews up to 4.4 ns, which cut the clock rate of every gated flop to 1/7 in ``full`` and gave a ratio of 24% at synthesis. At ``--stage synth`` every pin on a clock net and every clock are therefore given a slew of 40 ps, as a built tree would have. At the final stage the clocks are propagated, so that every flop and tree buffer sees the slew of the routed tree.
 
 Commands::
 
     python3 tests/power/run.py --stage synth
     python3 tests/power/run.py --stage synth --fault tests/cases/power_gates_open.json
     python3 tests/power/run.py
+    python3 tests/power/compare.py
 
-The script prints a table of the windows, then one ``FIGURES`` line (standard-cell power of each window, both ratios and the SRAM power of ``full``), and writes the same to ``build/owncheck/power/summary.txt``. The Verilator build is reused while its sources and netlists stay the same. A fault case ties one pin of every instance of the cells it names in copies of the netlists, and the faulted run passes only when the windows it names exceed the limit. ``tests/cases/power_gates_open.json`` ties ``ENA`` of every ``ICG*`` cell high, so no branch stops in idle.
+The script prints a table of the windows, a table of each window by level and group, then one ``FIGURES`` line (standard-cell power of each window, both ratios and the SRAM power of ``full``), and writes the same to ``build/owncheck/power/summary.txt``. The level figures also go to ``levels.json`` and the instance tables to ``WINDOW_power.cells``, both in the stage's folder under ``build/owncheck/power/``. The Verilator build is reused while its sources and netlists stay the same. A fault case ties one pin of every instance of the cells it names in copies of the netlists, and the faulted run passes only when the windows it names exceed the limit. ``tests/cases/power_gates_open.json`` ties ``ENA`` of every ``ICG*`` cell high, so no branch stops in idle. ``tests/power/compare.py`` sets the ``full`` window of the last final run beside the power step of each level's sign-off run (below). It stops with ``COMPARE FAIL`` when a file is missing, a line is not parsed, the two sides read a different netlist of any level, or its sums of the sign-off tables do not give the figures of ``report.json``. It was seen to fail on a lane table with 1,000 instances taken out, on a clock list with an unknown group and on a crossbar netlist with one line added.
 
-We ran ``python3 tests/power/run.py --stage synth`` on the synthesized netlists of commit 67f8b63 (RTL unchanged since 431f7a6), with uncommitted testbench changes in the tree. The Verilator build took 5.5 min and the three windows 1.5 min. Without a tree or wires the figures are estimates, and the SRAM figures rest on its typical-only view:
+Results
+~~~~~~~
+
+We ran the three commands of the check on the present synthesized netlists and the final databases of the first full pass, with the testbench and scripts of commit 62f98be and ``tests/power`` as described here. A final run took 8.0 minutes, 5.6 of them to build the model. Without a tree or wires the synthesis figures are estimates, and every SRAM figure rests on its typical-only view:
 
 .. list-table::
    :header-rows: 1
 
    * - Window
-     - Standard cells
-     - SRAM
-     - Idle / full
+     - Synthesis, standard cells
+     - Synthesis, idle / full
+     - Final, standard cells
+     - Final, SRAM
+     - Final, idle / full
    * - ``full``
-     - 32.54 mW
+     - 32.80 mW
+     -
+     - 50.88 mW
      - 123.7 mW
      -
    * - ``idle_los``
-     - 3.66 mW
+     - 3.70 mW
+     - 11.28%
+     - 7.51 mW
      - 2.58 mW
-     - 11.2%
+     - 14.77%
    * - ``idle_enable``
-     - 3.52 mW
+     - 3.56 mW
+     - 10.85%
+     - 7.30 mW
      - 2.58 mW
-     - 10.8%
+     - 14.34%
 
-Almost all of the idle figure is the clock power of the 2,415 flops of the top that stay on the ungated ``clk`` (registers, counters, timers and management). A clock slew of 20 ps or 80 ps instead of 40 ps gives the same totals. Every driver pin was annotated, and no toggle rate was capped. With ``tests/cases/power_gates_open.json`` the run failed as intended, at 86.7% in ``idle_los`` and 91.3% in ``idle_enable``.
+Every driver pin was annotated, and no toggle rate was capped. With ``tests/cases/power_gates_open.json`` the synthesis run failed as intended, at 86.77% in ``idle_los`` and 91.30% in ``idle_enable``.
 
-We then ran ``python3 tests/power/run.py`` on the routed netlists and SPEF of every level (first full pass, 8.4 minutes):
+Both idle states pass with a margin of under a quarter of a point. By level (``python3 tests/power/run.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``full``
+     - ``idle_los``
+     - ``idle_enable``
+   * - each lane copy
+     - 7.33 to 7.37 mW
+     - 0.19 mW
+     - 0.19 mW
+   * - ``u_xbar``
+     - 13.93 mW
+     - 0.03 mW
+     - 0.03 mW
+   * - top's own cells
+     - 7.56 mW
+     - 6.72 mW
+     - 6.51 mW
+
+The top carries 89% of the idle figure, and almost all of it runs on the never-gated ``clk`` as the plan requires. In the ``idle_los`` instance table, the ``clk_regs`` branch of the tree (327 buffers) draws 2.81 mW and the 1,890 flops of the register file, counters and loss-of-frame timers (``u_regs``) 2.77 mW. The management flops add 0.37 mW. Each lane keeps 0.19 mW. Of this, 0.11 mW is the 437 hold buffers on its ``rx_data`` inputs, which still toggle with the SerDes data ahead of the closed receive gate, and 0.05 mW is the ungated part of the ``rx_clk`` tree, which feeds that gate and the ``rx_clk`` synchronizers. The crossbar keeps only its leakage.
+
+Up to the first full pass the final stage kept the SDC's ideal clocks, so flops and tree buffers were rated at a slew of 0 ps. It also took the design total of the power report, which falls 0.02 mW short of the sum of its groups. The same run before and after:
 
 .. list-table::
    :header-rows: 1
 
    * - Window
-     - Bench run
-     - Standard cells
-     - Idle / full
+     - First full pass, ideal clocks
+     - Propagated clocks, instance sum
    * - ``full``
-     - ``workload``
      - 51.31 mW
-     - 
+     - 50.88 mW
    * - ``idle_los``
-     - ``idle_los``
-     - 7.59 mW
-     - 14.79%
+     - 7.59 mW (14.79%)
+     - 7.51 mW (14.77%)
    * - ``idle_enable``
-     - ``idle_enable``
-     - 7.37 mW
-     - 14.37%
+     - 7.37 mW (14.37%)
+     - 7.30 mW (14.34%)
 
-The routed tree doubled the idle figure, as expected, and the margin is now under a point. Most of it is still the clock power of the top's flops on the ungated ``clk``. The SRAM figure of ``full`` (123.7 mW) rests on the typical-only model and is an estimate.
+Against sign-off's power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reports 48.15 mW for ``otl_lane``, 12.32 mW for ``otl_xbar`` and 212.30 mW for ``otlrx``, at TT on the run ``test=workload`` (``make signoff-otl_lane``, ``make signoff-otl_xbar``, ``make signoff-otlrx``). These are not standard-cell figures:
+
+- Of the lane's 48.15 mW, 40.93 mW are its five SRAMs. The SRAM Liberty gives 30.93 mW (6.19 mW each, nearly all of it internal power), and ``[power] macro_mw.fakeregfile_64x64 = 2.0`` in the lane's limits adds 2 mW to each instance on top of that. The lane's standard cells come to 7.22 mW.
+- The top counts each partition instance at its own level's figure, 4 x 48.15 + 12.32 = 204.91 mW, so its own cells come to 7.39 mW.
+
+The standard cells of the whole port are therefore 4 x 7.22 + 12.32 + 7.39 = 48.59 mW at sign-off, against 50.88 mW in the ``full`` window. ``python3 tests/power/compare.py`` gives them by level and group (mW, sign-off / check, leakage taken out of each group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock network
+     - Sequential
+     - Combinational
+     - Leakage
+     - Standard cells
+     - SRAM
+   * - ``u_lane0``
+     - 2.78 / 2.78
+     - 3.37 / 3.40
+     - 1.06 / 1.16
+     - 0.011 / 0.011
+     - 7.22 / 7.35
+     - 40.93 / 30.92
+   * - ``u_lane1``
+     - 2.78 / 2.78
+     - 3.37 / 3.40
+     - 1.06 / 1.17
+     - 0.011 / 0.011
+     - 7.22 / 7.37
+     - 40.93 / 30.92
+   * - ``u_lane2``
+     - 2.78 / 2.78
+     - 3.37 / 3.41
+     - 1.06 / 1.16
+     - 0.011 / 0.011
+     - 7.22 / 7.36
+     - 40.93 / 30.92
+   * - ``u_lane3``
+     - 2.78 / 2.78
+     - 3.37 / 3.40
+     - 1.06 / 1.14
+     - 0.011 / 0.011
+     - 7.22 / 7.33
+     - 40.93 / 30.92
+   * - ``u_xbar``
+     - 4.09 / 4.09
+     - 6.84 / 7.50
+     - 1.37 / 2.31
+     - 0.023 / 0.022
+     - 12.32 / 13.93
+     -
+   * - top's own cells
+     - 3.32 / 3.32
+     - 3.81 / 3.82
+     - 0.25 / 0.40
+     - 0.015 / 0.015
+     - 7.39 / 7.56
+     -
+   * - port
+     - 18.53 / 18.53
+     - 24.13 / 24.94
+     - 5.86 / 7.33
+     - 0.080 / 0.080
+     - 48.59 / 50.88
+     - 163.71 / 123.70
+
+Clock network and leakage agree within 0.005 mW at every level, and the whole difference of 2.29 mW is data activity in sequential (0.81 mW) and combinational cells (1.47 mW). Item by item:
+
+- Workload and window. Both take the same bench run (``+test=workload``, seed 1, 400 ns of skew). Sign-off averages the whole run of 117.5 us, whose first 47.7 us pass in reset, hunting and aligning with no output word. The check averages 2,000 cycles of steady rows in the line-rate measurement, as a full-load figure should. The crossbar, which moves nothing until rows start, takes 1.61 mW of the difference, each lane 0.10 to 0.14 mW and the top 0.16 mW.
+- Activity source. Both come from zero-delay simulation of the same final netlists, so neither counts glitches. Sign-off annotates every pin and the check every driver pin, which gives the same figures. The lane's sign-off run records the activity of ``u_lane0`` and the top counts it four times, while the check simulates each copy. The copies differ by up to 0.04 mW.
+- Corner. Both read the TT Liberty of the LVT, RVT and SLVT cells and the single typical view of the SRAM.
+- Parasitics. Sign-off's TT extraction and the flow's ``6_final.spef`` differ only in the date line. Sign-off analyses each level alone, with a BUFx4 driver and 5 fF on every port, while the check sees the nets across partition edges with the wire of both sides.
+- Clock gating and clock tree. Both simulate the kit clock gates, and sign-off defines no clock in its power session, so every tree pin carries its simulated rate and its propagated slew. The check now propagates its clocks as well (previous section). Clock network power agrees to 0.005 mW for the port.
+- Which cells count. Both count every kit cell, tree buffers and clock gates included. Fillers and tap cells carry no power in sign-off and are not in the check's netlists. Sign-off's clock, sequential and combinational figures include each group's leakage, and its leakage figure includes the SRAMs' 0.64 mW per lane, so leakage is shown apart in the table above.
+- SRAMs. The check takes the Liberty power of the SRAMs apart and leaves them out of the ratio (30.92 mW per lane in ``full``, their leakage alone in idle). Sign-off adds 2 mW to each instance, 10 mW per lane, which the check does not.
+
+None of the remaining differences touches the idle ratio, which compares windows of the check alone.
 
 Latest results
 --------------

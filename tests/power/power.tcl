@@ -34,15 +34,30 @@ if {$::env(POWER_CLOCK_SLEW) ne ""} {
   }
   set_input_transition $::env(POWER_CLOCK_SLEW) [get_ports {clk rx_clk*}]
   set_assigned_transition $::env(POWER_CLOCK_SLEW) $clock_pins
+  set_clock_transition $::env(POWER_CLOCK_SLEW) [all_clocks]
   puts "POWER clock_pins [llength $clock_pins]"
 }
 
+# PARASITICS
+# The top's SPEF must come first, so that each partition's SPEF adds its
+# side of every boundary net. Read the other way round, boundary nets lose
+# the partition's side, and those driven from inside a partition lose all
+# their wire.
 foreach {path file} $::env(POWER_SPEF) {
   if {$path eq "."} {
     read_spef $file
   } else {
     read_spef -path $path $file
   }
+}
+
+# PROPAGATED CLOCKS
+# The power analysis takes an ideal clock's transition, not the tree's
+# slew, at every clock pin. On the routed design the clocks are propagated
+# so that flops and clock buffers see the slews of the tree, and the
+# synthesized netlists take the slew set above.
+if {$::env(POWER_CLOCK_SLEW) eq ""} {
+  set_propagated_clock [all_clocks]
 }
 
 # ACTIVITY FILE
@@ -98,7 +113,8 @@ foreach port [all_inputs] {
 # apart and taken off the total.
 set scene [sta::cmd_scene]
 report_power > $::env(POWER_OUT).rpt
-lassign [lrange [sta::design_power $scene] 0 3] internal switching leakage total
+set design [sta::design_power $scene]
+lassign [lrange $design 0 3] internal switching leakage total
 set macros [get_cells -hierarchical -filter "ref_name == $sram_name"]
 set macro_internal 0.0
 set macro_switching 0.0
@@ -111,6 +127,43 @@ foreach macro $macros {
   set macro_leakage [expr {$macro_leakage + $leakage_part}]
   set macro_total [expr {$macro_total + $total_part}]
 }
+
+# The design total can fall a little short of the sum of its own groups,
+# which is what the instances add up to.
+set groups_total 0.0
+foreach index {7 11 15 19 23} {
+  set groups_total [expr {$groups_total + [lindex $design $index]}]
+}
+
+# INSTANCE TABLE
+# One line per leaf instance with its group, so that the run adds up each
+# partition copy and the top's own cells. A cell with a clock on an output
+# is clock network, before any register test.
+set registers [dict create]
+foreach inst [all_registers -cells] {
+  dict set registers [get_full_name $inst] 1
+}
+set clock_cells [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  if {[llength [get_property $pin clocks]]} {
+    dict set clock_cells [get_full_name [$pin instance]] 1
+  }
+}
+set table [open $::env(POWER_OUT).cells w]
+foreach inst [sta::network_leaf_instances] {
+  set name [get_full_name $inst]
+  if {[get_property $inst ref_name] eq $sram_name} {
+    set group sram
+  } elseif {[dict exists $clock_cells $name]} {
+    set group clock
+  } elseif {[dict exists $registers $name]} {
+    set group sequential
+  } else {
+    set group combinational
+  }
+  puts $table [join [list $name $group {*}[lrange [sta::instance_power $inst $scene] 0 2]] \t]
+}
+close $table
 
 # READBACK
 # An annotated pin that the activity propagation never reaches reads 0.
@@ -177,6 +230,7 @@ close $report
 puts "DESIGN [sta::design_power $scene]"
 
 puts [format "POWER total_w %.6e" $total]
+puts [format "POWER groups_w %.6e" $groups_total]
 puts [format "POWER internal_w %.6e" $internal]
 puts [format "POWER switching_w %.6e" $switching]
 puts [format "POWER leakage_w %.6e" $leakage]

@@ -24,8 +24,11 @@ scan = importlib.util.module_from_spec(_spec)
 _spec.loader.exec_module(scan)
 CheckError = scan.CheckError
 
+# The top goes first, because its SPEF must be read before the partitions'.
 LEVELS = ["otlrx", "otl_lane", "otl_xbar"]
 PARTITIONS = {"otl_lane": ["u_lane0", "u_lane1", "u_lane2", "u_lane3"], "otl_xbar": ["u_xbar"]}
+COPIES = PARTITIONS["otl_lane"] + PARTITIONS["otl_xbar"] + ["top"]
+GROUPS = ["clock", "sequential", "combinational", "leakage", "cells", "sram"]
 STAGES = {"final": ("6_final.v", "6_final.spef"), "synth": ("1_synth.v", None)}
 SYNTH_CLOCK_SLEW_PS = 40
 
@@ -160,7 +163,7 @@ def other_models(copies, defined, work):
 # The model is rebuilt only when a source or the command line changes,
 # because a build of the whole port takes several minutes.
 def build_simulation(work, copies):
-    models, defined = scan.cell_models(work)
+    models, defined = scan.cell_models(work)[:2]
     files = [HERE / "power.vlt"] + models + other_models(copies, defined, work) + list(copies.values())
     files += BENCH_FILES + [HERE / "power_window.sv"]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
@@ -343,7 +346,7 @@ def write_activity(nets, length_ps, path):
 
 # POWER
 POWER_LINE = re.compile(r"^POWER (\w+) (\S+)$", re.M)
-POWER_KEYS = ["total_w", "internal_w", "switching_w", "leakage_w",
+POWER_KEYS = ["total_w", "groups_w", "internal_w", "switching_w", "leakage_w",
               "macro_w", "macro_internal_w", "macro_switching_w", "macro_leakage_w",
               "macros", "annotated", "unmatched", "kept", "clocked", "clamped", "lost", "behind_macro"]
 
@@ -367,7 +370,49 @@ def analyse(work, name, copies, parasitics, activity):
     missing = [key for key in POWER_KEYS if key not in figures]
     if missing:
         raise CheckError(f"missing report lines {', '.join(missing)}, log {log}")
+    figures["levels"] = level_table(work / f"{name}_power.cells", figures)
     return figures
+
+
+# LEVEL TABLE
+# Every partition copy and the top's own cells, by group, with leakage
+# apart from the dynamic power of each group.
+def level_table(path, figures):
+    if not path.is_file():
+        raise CheckError(f"{path.name} was not written")
+    levels = {copy: dict.fromkeys(GROUPS, 0.0) for copy in COPIES}
+    counts = dict.fromkeys(COPIES, 0)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or fields[1] not in ("clock", "sequential", "combinational", "sram"):
+                raise CheckError(f"{path.name} line {number}: unparsed: {line.strip()[:100]}")
+            name, group = fields[0], fields[1]
+            try:
+                internal, switching, leakage = (float(value) for value in fields[2:])
+            except ValueError:
+                raise CheckError(f"{path.name} line {number}: unparsed: {line.strip()[:100]}")
+            head = name.split("/", 1)[0]
+            copy = head if "/" in name and head in COPIES else "top"
+            counts[copy] += 1
+            level = levels[copy]
+            if group == "sram":
+                level["sram"] += internal + switching + leakage
+            else:
+                level[group] += internal + switching
+                level["leakage"] += leakage
+                level["cells"] += internal + switching + leakage
+    empty = [copy for copy in COPIES if counts[copy] == 0]
+    if empty:
+        raise CheckError(f"{path.name}: no instance in {', '.join(empty)}")
+    total = sum(level["cells"] + level["sram"] for level in levels.values())
+    if abs(total - figures["groups_w"]) > 1e-3 * figures["groups_w"]:
+        raise CheckError(f"{path.name} adds up to {total * 1e3:.3f} mW, the report's groups to "
+                         f"{figures['groups_w'] * 1e3:.3f} mW")
+    sram = sum(level["sram"] for level in levels.values())
+    if abs(sram - figures["macro_w"]) > 1e-3 * figures["macro_w"]:
+        raise CheckError(f"{path.name} holds {sram * 1e3:.3f} mW of SRAM, the macro sum {figures['macro_w'] * 1e3:.3f} mW")
+    return levels
 
 
 def window_run(binary, work, window, copies, parasitics):
@@ -384,7 +429,7 @@ def window_run(binary, work, window, copies, parasitics):
 
 # REPORT
 def standard_cells(figures):
-    return figures["total_w"] - figures["macro_w"]
+    return sum(level["cells"] for level in figures["levels"].values())
 
 
 def judge(windows):
@@ -416,16 +461,18 @@ def report(windows, stage, case_name, misses):
                    "on every clock pin")
     out.append("")
     out.append(f"{'window':<12} {'run':<12} {'from_ns':>10} {'to_ns':>10} {'cycles':>6} {'words':>6} "
-               f"{'cells_mw':>9} {'internal':>9} {'switching':>9} {'leakage':>9} {'sram_mw':>8} {'ratio':>7}")
+               f"{'cells_mw':>9} {'sram_mw':>8} {'ratio':>7}")
     for name, figures in windows.items():
-        ratio = f"{figures['ratio_pct']:.1f}%" if "ratio_pct" in figures else "-"
+        ratio = f"{figures['ratio_pct']:.2f}%" if "ratio_pct" in figures else "-"
         out.append(f"{name:<12} {WINDOWS[name]:<12} {figures['from_ns']:>10.1f} {figures['to_ns']:>10.1f} "
                    f"{figures['cycles']:>6} {figures['words']:>6} "
-                   f"{standard_cells(figures) * 1e3:>9.3f} "
-                   f"{(figures['internal_w'] - figures['macro_internal_w']) * 1e3:>9.3f} "
-                   f"{(figures['switching_w'] - figures['macro_switching_w']) * 1e3:>9.3f} "
-                   f"{(figures['leakage_w'] - figures['macro_leakage_w']) * 1e3:>9.3f} "
-                   f"{figures['macro_w'] * 1e3:>8.3f} {ratio:>7}")
+                   f"{standard_cells(figures) * 1e3:>9.3f} {figures['macro_w'] * 1e3:>8.3f} {ratio:>7}")
+    out.append("")
+    out.append(f"{'window':<12} {'level':<8} " + " ".join(f"{group:>13}" for group in GROUPS) + "   (mW)")
+    for name, figures in windows.items():
+        for copy in COPIES:
+            level = figures["levels"][copy]
+            out.append(f"{name:<12} {copy:<8} " + " ".join(f"{level[group] * 1e3:>13.3f}" for group in GROUPS))
     out.append("")
     out.append(f"{'window':<12} {'nets':>7} {'annotated':>9} {'unmatched':>9} {'lost':>5} {'sram_fed':>8} "
                f"{'clock':>6} {'clamped':>7} {'mean_toggle':>11} {'sim_s':>6} {'sta_s':>6}")
@@ -472,6 +519,7 @@ def main():
     work = BUILD / (args.stage + (f"_fault_{args.fault.stem}" if case else ""))
     work.mkdir(parents=True, exist_ok=True)
     (work / "summary.txt").unlink(missing_ok=True)
+    (work / "levels.json").unlink(missing_ok=True)
 
     windows = {}
     try:
@@ -504,6 +552,10 @@ def main():
     text = "\n".join(lines) + "\n"
     print(text, end="")
     (work / "summary.txt").write_text(text)
+    if windows:
+        levels = {name: {copy: {group: round(value * 1e3, 4) for group, value in level.items()}
+                         for copy, level in figures["levels"].items()} for name, figures in windows.items()}
+        (work / "levels.json").write_text(json.dumps(levels, indent=1) + "\n")
     if not case:
         (BUILD / "summary.txt").write_text(text)
         return 0 if windows and not misses else 1
