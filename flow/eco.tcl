@@ -34,8 +34,25 @@ write_spef $out_dir/${target_stage}_before.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/${target_stage}_before.spef
 }
+# OpenSTA passes no clock edge through a kit clock gate whose SE is held at
+# 1, which would leave every gated flop untimed in shift mode and take the
+# scan ports' reference from the ungated flops alone. The shift constraints
+# are therefore read with scan_en left free, as the flat timing check does,
+# so that both the scan and the functional inputs are timed.
 set ::clock_tree_built 1
+if {$mode eq "shift"} {
+  rename set_case_analysis sdc_set_case_analysis
+  proc set_case_analysis {value objects} {
+    if {[lsearch -exact [get_full_name $objects] scan_en] < 0} {
+      sdc_set_case_analysis $value $objects
+    }
+  }
+}
 read_sdc flow/sdc/${level}_$mode.sdc
+if {$mode eq "shift"} {
+  rename set_case_analysis {}
+  rename sdc_set_case_analysis set_case_analysis
+}
 set_propagated_clock [all_clocks]
 report_corner_slacks "eco $mode before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
@@ -65,13 +82,18 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 
-# scan_en is freed for the slew repair and for hold in func mode, as in the
-# flow, and held at its mode's value for the rest.
-set scan_value [expr {$mode eq "shift" ? 1 : 0}]
+# In func mode scan_en is freed for the slew repair and for hold, as in the
+# flow, and held at 0 for the rest.
+# Slew is repaired to 5% under the limit (10 ps), since the resizer's
+# estimate for a repaired net read up to 5 ps under the extracted slew.
 remove_fillers
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis $scan_value [get_ports scan_en]
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
+repair_design -slew_margin 5
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin 2 -skip_last_gasp
@@ -79,7 +101,9 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin 4 -allow_setup_violations
 set_dont_use $dont_use_cells
-set_case_analysis $scan_value [get_ports scan_en]
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Only new and resized cells may move.
 set held {}

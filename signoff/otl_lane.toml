@@ -91,9 +91,3 @@ scheme = "qualified"
 from = ["u_fifo.storage"]
 to = ["g_stream[*].chunk"]
 reason = "FIFO words, read in clk only behind the synchronised write pointer"
-
-[[crossing]]
-scheme = "other"
-from = ["u_fifo.storage", "rx_data_q"]
-to = ["scan_out"]
-reason = "the last flop of an rx_clk scan chain drives its scan_out port, which carries nothing in func mode"
