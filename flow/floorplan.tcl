@@ -107,8 +107,10 @@ puts [format "OUTLINE %s: die %.3f x %.3f um" $level $width $height]
 
 # The top's core reaches into the die margins on the south, east and north
 # sides, so that the port buffers of the SerDes inputs and the output stream
-# get rows beside their pins: four rows under the lanes, below a row left
-# clear for the lanes' grid halo, and a column east of the crossbar. Its west edge stays where the lanes were sized.
+# get rows beside their pins: three rows under the lanes, below two rows
+# left clear, and a column east of the crossbar. The top's M5 straps stop at
+# the lanes' grid halo, 0.27 um below them, and a row rail at that height
+# hung on its M1 alone (20 mV of drop on VSS). Its west edge stays where the lanes were sized.
 set port_row_margin 0.27   ;# die edge to the top's core, south and north
 set east_core_margin 0.432 ;# on the M1, M5 and site grids
 set port_rows 5            ;# rows between the south core edge and the lanes
@@ -361,7 +363,7 @@ switch $level {
       set box [$row getBBox]
       set low [um [$box yMin]]
       set high [um [$box yMax]]
-      if {($high > $lane_top && $low < $xbar_y) || ($high > $lane_y - 0.27 && $low < $lane_y)} {
+      if {($high > $lane_top && $low < $xbar_y) || ($high > $lane_y - 0.54 && $low < $lane_y)} {
         odb::dbRow_destroy $row
       }
     }

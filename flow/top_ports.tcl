@@ -15,3 +15,21 @@ foreach lane {0 1 2 3} {
   [$buffer findITerm A] connect $outer
   [$buffer findITerm Y] connect $inner
 }
+
+# Port buffers drive the wire from the die edge across the north band, so
+# they start at BUFx4. With BUFx2 the management inputs lost about 20 ps
+# ahead of their first gate.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set resized 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+    $inst swapMaster $port_buffer
+    incr resized
+  }
+}
+puts "port buffers resized to BUFx4 $resized"
