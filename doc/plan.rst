@@ -282,6 +282,8 @@ The synthesized areas (lane 1,472 um2, crossbar 3,161 um2, top 1,919 um2 of stan
 
 The crossbar at 50% and no more than twice as long as wide needs about 60 um of height, and the lane width is chosen so that the die would be 2:1 with a 4.32 um channel under the crossbar. Lanes sit 1.7 um apart. The channel under the crossbar is built 8.64 um tall, because global routing of the top found up to 173 wires across one section of the narrower channel against about 175 tracks: lane 2's slices run east to the crossbar's south pins, and the status and read controls of lanes 2 and 3 run west to the top band. The router sent the rest round the south edge of the die, and one lane status net came to 76 fF and missed setup by 727 ps. At 8.64 um the channel has about 350 tracks, and no plain channel comes near the 12 um limit. The die is then 329.184 x 168.480 um, 1.95 times as wide as tall, and this is the outline fixed at RTL freeze.
 
+Every top port has a buffer beside its pin. The top's core therefore reaches into the die margins inside the fixed outline: it starts 0.27 um from the south and north edges and 0.432 um from the east edge, where the lanes' and crossbar's own sizes leave room. Three rows under the lanes hold the SerDes buffers, with two rows kept clear below the lanes for their grid halo, and a column of rows east of the crossbar holds the output stream buffers. The lanes sit 1.62 um above the south edge, the crossbar 0.29 um below the north edge and 3.46 um west of the top's core edge, and the channel under the crossbar is 8.89 um.
+
 Partition budgets
 -----------------
 
@@ -341,8 +343,8 @@ The reset moved from an even split to 200/662 ps because it reaches every flop i
 
 Routing and power:
 
-- Partitions route on M1 to M6. They have M1 and M2 rails, M5 and M6 straps, and their supply pins on M6.
-- The top routes on M1 to M7 and adds M8 and M9 for power only, with its supply pins on M9 spread over the die.
+- Partitions route on M1 to M6. They have M1 and M2 rails, M5 and M6 straps at 5.4 um, and their supply pins on M6. Each SRAM has its own M5 straps every 1.08 um, tied to every M4 rail of the macro and up to the M6 straps above it.
+- The top routes on M1 to M7 and adds M8 and M9 for power only, with its supply pins on M9 spread over the die. Its M7 straps run every 5.4 um and its M8 and M9 straps every 10.8 um, since every partition's current comes down through M7 onto its M6 pins. The port rows under the lanes have an M6 pair of their own, and the column east of the crossbar an M5 and an M7 pair, placed from the crossbar's position.
 - Static IR drop is split as 1.0% in each partition and 2.0% in the top, so that the sum stays within 3% per rail. Each SRAM is counted at 2 mW, 10 mW per lane.
 
 Clocking
@@ -502,6 +504,6 @@ RTL freeze
 
 The RTL is frozen from the commit that adds this section. Every level has been taken to GDS and through a whole sign-off run in both modes, the flat timing and idle power scripts have run on the routed design, and coverage runs in CI (first full pass, in the run records). A later RTL change needs a reason from a report, a review or a failing test, and the change and its reason go into the commit message and the run records.
 
-The outline is fixed with the RTL. The die is 329.184 x 168.480 um (55,460.9 um2, 1.95:1), with the lanes at 80.352 x 97.200 um, the crossbar at 110.592 x 60.480 um, 1.7 um between lanes and an 8.47 um channel under the crossbar (Floorplan). This die area is the goal to hold on ``die_area_um2``.
+The outline is fixed with the RTL. The die is 329.184 x 168.480 um (55,460.9 um2, 1.95:1), with the lanes at 80.352 x 97.200 um, the crossbar at 110.592 x 60.480 um, 1.7 um between lanes and an 8.89 um channel under the crossbar (Floorplan). This die area is the goal to hold on ``die_area_um2``.
 
 The last RTL changes before the freeze were to assertions only (they arm after eight cycles of reset, because flops power up at any value), and they leave every synthesized netlist as it was.

@@ -27,10 +27,15 @@ file mkdir $out_dir/reports
 
 # EXTRACTED PARASITICS
 
-# Read ahead of the SDC, since the port delays take their reference pins
+# Extraction drops the router's patches from the database in memory, so the
+# routed database is extracted in a session of its own. The parasitics are
+# read ahead of the SDC, since the port delays take their reference pins
 # from the clock arrivals when the SDC is read.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/${target_stage}_before.spef
+set ::env(EXTRACT_DB) $out_dir/$source_stage.odb
+set ::env(EXTRACT_SPEF) $out_dir/${target_stage}_before.spef
+set threads [expr {[info exists ::env(OMP_NUM_THREADS)] ? $::env(OMP_NUM_THREADS) : 4}]
+exec openroad -no_init -no_splash -threads $threads -exit flow/extract.tcl \
+  >$out_dir/${target_stage}_extract.log 2>@1
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/${target_stage}_before.spef
 }
@@ -171,6 +176,9 @@ if {$mode eq "shift"} {
 }
 global_connect
 
+# Written before extraction, which drops the router's patches.
+write_db $out_dir/$target_stage.odb
+
 # REPORT
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -183,5 +191,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $out_dir/reports/${target_stage}_drv.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out_dir/reports/${target_stage}_hold.rpt
 puts "eco run seconds [expr {[clock seconds] - $started}]"
-
-write_db $out_dir/$target_stage.odb

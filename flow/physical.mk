@@ -77,7 +77,7 @@ ECO_FUNC_HASHES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_eco_func.hash)
 ECO_HASHES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_eco.hash)
 
 $(ECO_FUNC_HASHES): $(BUILD)/%/5_eco_func.hash: $(BUILD)/%/5_route.odb FORCE
-	$(call input_hash,$(filter-out FORCE,$^) flow/eco.tcl flow/stage.tcl flow/common.tcl flow/sdc/$*_func.sdc,level=$* threads=$(THREADS))
+	$(call input_hash,$(filter-out FORCE,$^) flow/eco.tcl flow/extract.tcl flow/stage.tcl flow/common.tcl flow/sdc/$*_func.sdc,level=$* threads=$(THREADS))
 $(BUILD)/otlrx/5_eco_func.hash: $(foreach corner,SS FF,$(call partition_libs,$(corner)))
 
 $(BUILD)/%/5_eco_func.odb: $(BUILD)/%/5_eco_func.hash
@@ -85,7 +85,7 @@ $(BUILD)/%/5_eco_func.odb: $(BUILD)/%/5_eco_func.hash
 	@grep -E '^eco ' $(@D)/5_eco_func.log
 
 $(ECO_HASHES): $(BUILD)/%/5_eco.hash: $(BUILD)/%/5_eco_func.odb FORCE
-	$(call input_hash,$(filter-out FORCE,$^) flow/eco.tcl flow/stage.tcl flow/common.tcl flow/sdc/$*_shift.sdc,level=$* threads=$(THREADS))
+	$(call input_hash,$(filter-out FORCE,$^) flow/eco.tcl flow/extract.tcl flow/stage.tcl flow/common.tcl flow/sdc/$*_shift.sdc,level=$* threads=$(THREADS))
 $(BUILD)/otlrx/5_eco.hash: $(foreach corner,SS FF,$(call partition_libs,$(corner)))
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.hash
