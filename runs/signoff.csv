@@ -3,19 +3,19 @@ otl_lane,bench_cycles,132145
 otl_lane,bench_line_from_ns,78079.2
 otl_lane,bench_line_gbps,111.854
 otl_lane,bench_line_to_ns,115431
-otl_lane,cell_area_um2,1898.83
+otl_lane,cell_area_um2,1906.36
 otl_lane,core_area_um2,7431.37
 otl_lane,die_area_um2,7810.21
-otl_lane,excepted_endpoints,120
-otl_lane,exceptions,10
-otl_lane,hold_slack_ns,-0.001673
+otl_lane,excepted_endpoints,244
+otl_lane,exceptions,16
+otl_lane,hold_slack_ns,0.006008
 otl_lane,max_delays_ns,0.8889
 otl_lane,period_ns,0.8889
-otl_lane,power_mw,48.1474
-otl_lane,setup_slack_ns,0.022705
+otl_lane,power_mw,48.1741
+otl_lane,setup_slack_ns,0.022334
 otl_lane,synth_cells,11747
-otl_lane,timed_endpoints,10758
-otl_lane,wire_length_um,82018.8
+otl_lane,timed_endpoints,10734
+otl_lane,wire_length_um,88431.4
 otl_xbar,bench_cycles,132145
 otl_xbar,bench_line_from_ns,78079.2
 otl_xbar,bench_line_gbps,111.854
