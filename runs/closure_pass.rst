@@ -118,3 +118,90 @@ Idle power
 ----------
 
 The check and sign-off measure the same standard-cell power once the window is allowed for. Sign-off's 48.1 mW for one lane holds 40.9 mW of SRAM (30.9 mW from the SRAM view and the 2 mW per SRAM that the limits add) and 7.2 mW of standard cells. Over the port, sign-off reads 48.6 mW of standard cells against the check's 50.9 mW, and the difference is data activity: sign-off averages the whole workload run, whose first 47.7 us carry no output, and the check averages 2,000 steady cycles. The check now propagates the routed clocks at the final stage, which took 0.45 mW off full load. On the first-pass databases it reads 14.77% with all ``rx_losN`` high and 14.34% disabled (``python3 tests/power/run.py``).
+
+After this pass the lane has 921 hold buffers (SerDes 456, SRAM 222, scan 169, other 74) and the crossbar 1,183 (``stream_data`` 632, scan 329, other 222), from ``python3 tests/hold_buffers.py LEVEL`` on the final databases. The crossbar's ``stream_data`` class grew by 131 with the rebuild, and the scan classes fell in both partitions. No class was fixed at its cause in this pass.
+
+Results by stage
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers (tree, route)
+     - After tree, SS setup / hold (ps)
+     - Global route, SS setup / hold (ps)
+     - ECO, nets changed (func, shift)
+     - Final, SS setup / hold (ps)
+     - Final, FF hold (ps)
+     - Route and ECO time (s)
+     - Cell area (um2)
+   * - ``otl_lane``
+     - 849, 45
+     - +3.9 / +34.3
+     - -19.2 / +33.5
+     - 2, 47
+     - +17.2 / +32.0
+     - +5.9
+     - 1,540 and 1,172
+     - 3,101 (42%)
+   * - ``otl_xbar``
+     - 1,153, 6
+     - +32.3 / +13.4
+     - +4.8 / +9.2
+     - 69, 45
+     - +19.5 / +8.4
+     - +7.6
+     - 4,291 and 4,543
+     - 3,788 (60%)
+
+Final figures are the flow's own, with extracted parasitics read for each corner (``build/LEVEL/6_final.log``). Both ECO runs changed nets in both modes, so each routed its level again in the shift session, with no violation. In the crossbar that took 73 minutes.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup / hold slack (ps)
+     - Power (mW)
+     - IR drop VDD / VSS
+   * - ``otl_lane``
+     - PASS
+     - +22.3 / +6.0
+     - 48.2
+     - 0.46% / 0.44% (limit 1%)
+   * - ``otl_xbar``
+     - PASS
+     - +19.5 / +2.7
+     - 12.4
+     - 0.43% / 0.29% (limit 1%)
+
+Each partition's first whole run on its final database failed only on its pending rows, under which nothing failed any more (``nothing fails under the pending row ... remove the row``). The rows were removed and the runs repeated with ``make signoff-LEVEL`` (``--record``), which gave the verdicts above. Before that, the lane's first run after an ECO failed on the three tool behaviours listed under ECO stage: 8,747 M2 minimum-area markers, a missing M2 piece in the GDS, and -33 ps of shift hold at the scan inputs.
+
+The top
+-------
+
+The top was placed and given its clock tree on the final partition views (``make gds-otlrx``, stopped in routing). Every port has its buffer, the placement's static drop estimate is 0.64% at SS, global routing has no overflow, and hold is +34.8 ps after the tree. Setup misses by 12.2 ps after the tree and by 22.7 ps at global route, on paths from the management inputs. Such a path reads:
+
+::
+
+   490.0  884.6 ^ input external delay     (reference u_regs.fas_count[112], clock at 394.6 ps)
+    17.1  901.7 ^ mgmt_out_ready (in)
+    35.1  936.8 ^ hold5458/Y (BUFx2_ASAP7_75t_R)
+    39.1  975.9 ^ input47/Y (BUFx2_ASAP7_75t_L)
+   ...
+  1193.1         data arrival time, capture clock at 336.0 ps
+   -18.8         slack (VIOLATED)
+
+The budget counts from the mean clock arrival over the top's registers, which the tree builder puts about 385 ps deep to match the partitions' insertion. The reference register's late arrival and the capture register's early arrival differ by 58.6 ps, of which about 35 ps is the 5% derate on each side, with no reconvergence credit between a reference pin and a capture clock. A hold buffer on the same input, which the tree stage's hold repair added for a late capture register, costs another 35 ps. On earlier partition views the same top missed by 37.5 ps at global route, and the route stage's timing repair ran for over 90 minutes without finishing, so the top's closing run was not made in this pass. Cutting the partitions' insertion (DR-10) shortens the top's tree as well, and is the next step.
+
+Not run or not checked
+----------------------
+
+- The top was not rebuilt to GDS or judged on the closing partitions, and flat timing and the idle power check were not run on them. Their figures in the README are the first pass's.
+- ``make signoff`` was not run in one go from a clean checkout.
+- No class of hold buffers was fixed at its cause; the early clock branch for the SerDes capture flops was not built.
+- The kit has no antenna rules, and the SRAM has no layout in the kit.

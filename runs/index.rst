@@ -106,3 +106,43 @@ Every run at 4 threads, SS corner (0.63 V, 100 C), func mode, 5% derates, locked
      - 0
      - 40,433 with partitions
      - ``first_full_pass.rst``
+   * - first ECO, lane
+     - ``otl_lane``
+     - GDS, whole sign-off run
+     - +20.0
+     - 0
+     - -33.0 (shift, SS)
+     - 0
+     - 8,747 minimum-area and 632 corner-spacing markers, patches dropped by extraction
+     - 3,101
+     - ``closure_pass.rst``
+   * - closure pass
+     - ``otl_lane``
+     - GDS, whole sign-off run, PASS
+     - +22.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3,101
+     - ``closure_pass.rst``
+   * - closure pass
+     - ``otl_xbar``
+     - GDS, whole sign-off run, XBAR_VERDICT
+     - +19.5
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 3,788
+     - ``closure_pass.rst``
+   * - closure pass, top on final partition views
+     - ``otlrx``
+     - clock tree; global route
+     - -12.2 after the tree, -22.7 at global route
+     - not run
+     - +34.8 after the tree
+     - 0
+     - not run
+     - 40,468 with partitions
+     - ``closure_pass.rst``

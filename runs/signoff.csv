@@ -20,18 +20,18 @@ otl_xbar,bench_cycles,132145
 otl_xbar,bench_line_from_ns,78079.2
 otl_xbar,bench_line_gbps,111.854
 otl_xbar,bench_line_to_ns,115431
-otl_xbar,cell_area_um2,3730.44
+otl_xbar,cell_area_um2,3762.92
 otl_xbar,core_area_um2,6323.75
 otl_xbar,die_area_um2,6688.6
-otl_xbar,excepted_endpoints,0
-otl_xbar,exceptions,2
-otl_xbar,hold_slack_ns,0.006836
+otl_xbar,excepted_endpoints,36
+otl_xbar,exceptions,4
+otl_xbar,hold_slack_ns,0.002722
 otl_xbar,period_ns,0.8889
-otl_xbar,power_mw,12.3166
-otl_xbar,setup_slack_ns,0.014438
+otl_xbar,power_mw,12.3694
+otl_xbar,setup_slack_ns,0.019467
 otl_xbar,synth_cells,22312
-otl_xbar,timed_endpoints,17218
-otl_xbar,wire_length_um,213838
+otl_xbar,timed_endpoints,17182
+otl_xbar,wire_length_um,229210
 otlrx,bench_cycles,132145
 otlrx,bench_line_from_ns,78079.2
 otlrx,bench_line_gbps,111.854
