@@ -184,7 +184,7 @@ Each partition's first whole run on its final database failed only on its pendin
 The top
 -------
 
-The top was placed and given its clock tree on the final partition views (``make gds-otlrx``, stopped in routing). Every port has its buffer, the placement's static drop estimate is 0.64% at SS, global routing has no overflow, and hold is +34.8 ps after the tree. Setup misses by 12.2 ps after the tree and by 22.7 ps at global route, on paths from the management inputs. Such a path reads:
+The top was placed and given its clock tree on the final partition views (``make gds-otlrx``, stopped in routing). Every port has its buffer, the placement's static drop estimate is 0.64% at SS, global routing has no overflow, and hold is +34.8 ps after the tree. Setup misses by 12.2 ps after the tree and by 22.7 ps at global route, on paths from the management inputs. Such a path, on the top placed against earlier partition views, reads after the tree:
 
 ::
 
