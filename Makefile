@@ -151,10 +151,13 @@ signoff:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Model tests, the bench and its mutants, the lane through placement with
-# its floorplan check, and the early constraint check of every level.
+# Model tests, the bench and its mutants, both partitions through placement
+# with their floorplan checks, and the early constraint check of every level.
+# The partitions' func constraints take the scan ports out of timing, and
+# those ports reach flops only once the chains are stitched in placement.
 .PHONY: ci test-model ci-bench
-ci: test-model ci-bench place-otl_lane check-floorplan-otl_lane check-floorplan-case early
+ci: test-model ci-bench place-otl_lane place-otl_xbar check-floorplan-otl_lane check-floorplan-otl_xbar \
+  check-floorplan-case early
 
 test-model:
 	$(PYTHON) -m pytest -q model

@@ -76,4 +76,4 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the model tests, the sign-off bench with coverage and mutants (`signoff run signoff/otlrx.toml --only lock,design,bench,coverage,mutants`), the lane partition through placement with its floorplan check, and the early constraint check of all three levels. Runs use 4 threads, so results repeat. `build/` may be a link to a cache folder; `make` rebuilds every result from the committed files.
+It runs the model tests, the sign-off bench with coverage and mutants (`signoff run signoff/otlrx.toml --only lock,design,bench,coverage,mutants`), both partitions through placement with their floorplan checks, and the early constraint check of all three levels. Runs use 4 threads, so results repeat. `build/` may be a link to a cache folder; `make` rebuilds every result from the committed files.
