@@ -128,7 +128,7 @@ Every run at 4 threads, SS corner (0.63 V, 100 C), func mode, 5% derates, locked
      - ``closure_pass.rst``
    * - closure pass
      - ``otl_xbar``
-     - GDS, whole sign-off run, XBAR_VERDICT
+     - GDS, whole sign-off run, PASS
      - +19.5
      - 0
      - +2.7

@@ -14,7 +14,7 @@ Partition figures come from the closure pass (`runs/closure_pass.rst`, commit na
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, crossbar XBAR_VERDICT; top OPEN (first pass, not yet rebuilt on the closing partitions) | `make signoff-LEVEL` |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, crossbar PASS; top OPEN (first pass, not yet rebuilt on the closing partitions) | `make signoff-LEVEL` |
 | Line rate, sustained workload with 400 ns of skew | at least 111.8 Gb/s | 111.85 Gb/s, every frame bit-exact | `signoff run signoff/otlrx.toml`, run `test=workload` |
 | Core clock, sign-off setup slack | 888.9 ps, slack at least 0 | lane +22.3 ps, crossbar +19.5 ps; top +48.2 ps (first pass) | `make signoff-LEVEL` |
 | Hold slack, both modes | at least 0 | lane +6.0 ps, crossbar +2.7 ps; top -276.2 ps (first pass, shift, `rx_losN` into its synchroniser) | `make signoff-LEVEL` |
