@@ -64,7 +64,43 @@ Each level's routed database now goes through ``flow/eco.tcl`` before the final 
 Clock insertion
 ---------------
 
-Flat timing read 376.3 ps of core insertion against the plan's 350 ps (DR-10). The crossbar is the latest: about 160 ps of top trunk to its pin, 36 ps on its own port wire, the gate and five buffer stages of about 30 ps each. The tree builder then delays the lanes to match. One attempt, lane sink clusters of 24 within 40 um in place of the builder's own choice (10 within 50 um), kept four buffer stages and read 224 ps against 222 ps after the tree, so it was not kept. The miss stands in ``signoff/pending``.
+Flat timing read 376.3 ps of core insertion against the plan's 350 ps (DR-10). The crossbar is the latest: about 160 ps of top trunk to its pin, 36 ps on its own port wire, the gate and five buffer stages of about 30 ps each. The tree builder then delays the lanes to match. Three trials of the tree step alone, each on the closing pass's placed database and read after the tree with placement parasitics at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Clusters
+     - Latest core arrival (ps)
+     - Hold buffers
+     - SS setup after the tree (ps)
+   * - lane, the builder's choice (10 sinks within 50 um)
+     - 250
+     - 222
+     - 888
+     - +10.7
+   * - lane, 24 sinks within 40 um
+     - 84
+     - 224
+     - 754
+     - +9.6
+   * - crossbar, the builder's choice (30 within 50 um)
+     - 427
+     - 240.7
+     - 1,153
+     - +32.3
+   * - crossbar, 30 sinks within 60 um
+     - 141
+     - 220.1
+     - 1,335
+     - +53.0
+   * - crossbar, 40 sinks within 80 um
+     - 133
+     - 221.5
+     - 1,195
+     - +51.9
+
+The lane kept four buffer stages with larger clusters and gained nothing. The crossbar's larger clusters cut its latest arrival by about 20 ps and raised its setup slack by 20 ps, with 42 more hold buffers at 40 within 80 um. Since the crossbar sets the flat insertion, this would take the first pass's 376.3 ps to about 356 ps, still over 350 ps. None of the trials went into the flow in this pass, because a change of the tree step rebuilds both partitions. The miss stands in ``signoff/pending``.
 
 Hold buffers by endpoint class
 ------------------------------
