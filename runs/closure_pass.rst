@@ -64,7 +64,7 @@ Each level's routed database now goes through ``flow/eco.tcl`` before the final 
 Clock insertion
 ---------------
 
-Flat timing read 376.3 ps of core insertion against the plan's 350 ps (DR-10). The crossbar is the latest: about 160 ps of top trunk to its pin, 36 ps on its own port wire, the gate and five buffer stages of about 30 ps each. The tree builder then delays the lanes to match. Three trials of the tree step alone, each on the closing pass's placed database and read after the tree with placement parasitics at SS and FF:
+Flat timing read 376.3 ps of core insertion against the plan's 350 ps (DR-10). The crossbar is the latest: about 160 ps of top trunk to its pin, 36 ps on its own port wire, the gate and five buffer stages of about 30 ps each. The tree builder then delays the lanes to match. Trials of the tree step alone, the lane's on its first-pass placement and the crossbar's on its closing-pass placement, each read after the tree with placement parasitics at SS and FF:
 
 .. list-table::
    :header-rows: 1
