@@ -21,6 +21,9 @@ The sign-off command judges the testbench, coverage, mutants, gate-level simulat
    * - ``tests/channels.py``
      - plain channels between partitions are at most 12 um wide, and the utilization of each partition
      - ``tests/cases/channels_bad.json``
+   * - ``tests/hold_buffers.py``
+     - reports each level's hold buffers by the class of endpoint they serve, and fails when its count differs from the flow's
+     - ``tests/cases/hold_buffers_placed.json`` (a placed lane with the flow's counts)
 
 Scratch output goes to ``build/owncheck/``.
 
