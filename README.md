@@ -67,6 +67,7 @@ The project needs the `signoff` command installed on the machine (the project's 
     make eco-LEVEL             # the ECO stage alone: repairs on the routed database, func then shift
     make signoff               # every level rebuilt to GDS and judged by signoff, then the own checks
     make own-checks            # four-state reset, scan shift, SLVT share, channel widths, flat timing, idle power
+    make hold-buffers          # hold buffers of each level by endpoint class
     make layout-pictures       # runs/LEVEL_layout.png from each GDS
     make -j2 handoff           # views for chip integration in build/handoff/LEVEL/
     make pin-orders            # doc/pins/LEVEL.csv from each final DEF
