@@ -284,6 +284,8 @@ The crossbar at 50% and no more than twice as long as wide needs about 60 um of 
 
 Every top port has a buffer beside its pin. The top's core therefore reaches into the die margins inside the fixed outline: it starts 0.27 um from the south and north edges and 0.432 um from the east edge, where the lanes' and crossbar's own sizes leave room. Three rows under the lanes hold the SerDes buffers, with two rows kept clear below the lanes for their grid halo, and a column of rows east of the crossbar holds the output stream buffers. The lanes sit 1.62 um above the south edge, the crossbar 0.29 um below the north edge and 3.46 um west of the top's core edge, and the channel under the crossbar is 8.89 um.
 
+The channel between the lanes and the crossbar keeps 23 rows, from one row above the lanes' grid halo to the crossbar's, across the whole core width. They hold the repeaters of the nets that run along the channel or cross a lane: lane 3's north-edge outputs under the crossbar, the ``rx_losN`` nets from their port buffers to the top's synchronisers, and the nets round the crossbar. The M6 strap pair across the channel feeds their rails through the M5 straps. Global placement sees the channel as blocked, so the top's logic stays in the top band and the channel keeps its routing tracks; the resizer and the legalizer then use its rows.
+
 Partition budgets
 -----------------
 

@@ -90,21 +90,31 @@ foreach inst [$block getInsts] {
 # In func mode scan_en is freed for the slew repair and for hold, as in the
 # flow, and held at 0 for the rest.
 # Slew is repaired to 5% under the limit (10 ps), since the resizer's
-# estimate for a repaired net read up to 5 ps under the extracted slew.
+# estimate for a repaired net read up to 5 ps under the extracted slew. The
+# top routes every net again after its repair, and its nets round the
+# partitions then read up to 70 ps more than the repair's estimate, so the
+# top's margin is 15%, with a repeater at least every 80 um. The same
+# reroute moved the top's shift hold on its scan_in paths by up to 9 ps at
+# FF (repaired to +4 ps, routed at -4.8 ps), so the top's hold and setup
+# margins are 12 ps and 10 ps.
 remove_fillers
 if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
 }
-repair_design -slew_margin 5
+if {$level eq "otlrx"} {
+  repair_design -slew_margin 15 -max_wire_length 80
+} else {
+  repair_design -slew_margin 5
+}
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 2 -skip_last_gasp
+  repair_timing -setup -setup_margin [expr {$level eq "otlrx" ? 10 : 2}] -skip_last_gasp
   unset_case_analysis [get_ports scan_en]
 }
-repair_timing -hold -hold_margin 4 -allow_setup_violations
+repair_timing -hold -hold_margin [expr {$level eq "otlrx" ? 12 : 4}] -allow_setup_violations
 set_dont_use $dont_use_cells
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]

@@ -354,16 +354,28 @@ switch $level {
     puts [format "lanes at y %.3f um, crossbar at %.3f %.3f um, channel %.3f um" \
       $lane_y $xbar_x $xbar_y [expr {$xbar_y - $lane_top}]]
 
-    # No rows are left in the channel between the lanes and the crossbar.
-    # The top's straps stop short of the partitions, so rails there would hang
-    # on M1 runs of 100 um and more (70 mV of drop on VSS when they were kept).
-    # The port rows under the lanes keep their full width.
-    cut_rows -halo_width_x 1.08 -halo_width_y 0
+    # The channel between the lanes and the crossbar keeps the rows between
+    # the partitions' grid halos (1.08 um from each), for the repeaters of
+    # the nets that run along it: lane 3's north-edge outputs under the
+    # crossbar, the rx_los nets that cross a lane, and the nets round the
+    # crossbar. Without them the resizer's repeaters on those nets were
+    # legalized into the port rows under the lanes, up to 98 um from their
+    # nets (324 ps of slew at SS). The M6 strap pair that crosses the channel
+    # and the M5 straps that reach its rails from it feed these rows; place
+    # keeps the placer's logic out of them. The port rows under the lanes keep
+    # their full width.
+    # The lowest row that the halo leaves is dropped too: its bottom rail lies
+    # on the halo's edge, where the M5 straps end short of it, and it hung on
+    # M1 alone under the crossbar (8 mV of drop on VDD).
+    set partition_halo 1.08
+    cut_rows -halo_width_x $partition_halo -halo_width_y 0
     foreach row [$block getRows] {
       set box [$row getBBox]
       set low [um [$box yMin]]
       set high [um [$box yMax]]
-      if {($high > $lane_top && $low < $xbar_y) || ($high > $lane_y - 0.54 && $low < $lane_y)} {
+      if {($high > $lane_top && $low < $lane_top + $partition_halo + 0.27 - 1e-6)
+          || ($high > $xbar_y - $partition_halo + 1e-6 && $low < $xbar_y)
+          || ($high > $lane_y - 0.54 && $low < $lane_y)} {
         odb::dbRow_destroy $row
       }
     }

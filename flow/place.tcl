@@ -100,9 +100,41 @@ if {$level eq "otlrx"} {
   source flow/top_ports.tcl
 }
 
+# The top's partitions, as boxes in database units.
+if {$level eq "otlrx"} {
+  set core [$block getCoreArea]
+  set lane_bottom [$core yMax]
+  set lane_top [$core yMin]
+  set xbar_west [$core xMax]
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq "otl_lane"} {
+      set lane_bottom [expr {min($lane_bottom, [[$inst getBBox] yMin])}]
+      set lane_top [expr {max($lane_top, [[$inst getBBox] yMax])}]
+    } elseif {$master_name eq "otl_xbar"} {
+      set xbar_west [[$inst getBBox] xMin]
+      set xbar_east [[$inst getBBox] xMax]
+      set xbar_south [[$inst getBBox] yMin]
+    }
+  }
+  # The first and last rows of the channel between the lanes and the
+  # crossbar, clear of both grid halos (flow/floorplan.tcl).
+  set channel_low [expr {$lane_top + 1350}]
+  set channel_high [expr {$xbar_south - 1080}]
+}
+
+# The channel's rows are for repeaters on the nets that run along it, so the
+# placer's logic stays out of them: the channel is blocked while the cells are
+# spread, and open to the resizer and the legalizer after.
+if {$level eq "otlrx"} {
+  set channel_blockage [odb::dbBlockage_create $block [$core xMin] $channel_low [$core xMax] $channel_high]
+}
 set row_utilization [odb::dbDoubleProperty_find $block row_utilization]
 set density [expr {min(0.70, [$row_utilization getValue] + 0.20)}]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+if {$level eq "otlrx"} {
+  odb::dbBlockage_destroy $channel_blockage
+}
 
 # PORT BUFFERS BESIDE THEIR PINS
 
@@ -140,21 +172,12 @@ puts "port buffers moved beside their pins $moved"
 # TOP RESET REGISTERS
 
 # Each partition's reset register and the cells after it go beside the
-# partition's rst_n pin, where its input budget counts from. The placer put
-# lane 0's 71 um away (224 ps against 200 ps in flat timing).
+# partition's rst_n pin, where its input budget counts from: a lane's in the
+# channel row straight above its pin, the crossbar's west of its pin. The
+# placer put lane 0's 71 um away (224 ps against 200 ps in flat timing), and
+# lane 3's, kept west of the crossbar, ran 46 um to its pin (200.0 ps).
 if {$level eq "otlrx"} {
-  set lane_bottom [$core yMax]
-  set xbar_west [$core xMax]
-  foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {$master_name eq "otl_lane"} {
-      set lane_bottom [expr {min($lane_bottom, [[$inst getBBox] yMin])}]
-    } elseif {$master_name eq "otl_xbar"} {
-      set xbar_west [[$inst getBBox] xMin]
-      set xbar_south [[$inst getBBox] yMin]
-    }
-  }
-
+  set reset_registers {}
   set reset_moved 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -188,8 +211,7 @@ if {$level eq "otlrx"} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[[$inst getMaster] getName] eq "otl_lane"} {
-      set y [expr {$xbar_south + 300}]
-      set x [expr {min($x, $xbar_west - 3000)}]
+      set y [expr {$channel_low + 300}]
     } else {
       set x [expr {$x - 3000}]
     }
@@ -197,6 +219,7 @@ if {$level eq "otlrx"} {
       $cell setLocation $x $y
       set x [expr {$x + [[$cell getMaster] getWidth]}]
     }
+    lappend reset_registers $register [expr {[llength $chain] ? [lindex $chain end] : $inst}]
     incr reset_moved
   }
   puts "partition reset registers moved beside their pins $reset_moved"
@@ -208,23 +231,138 @@ if {[file exists flow/scan_stitch.tcl]} {
   source flow/scan_stitch.tcl
 }
 
+# RESET REGISTER LOADS
+
+# A partition's reset register also feeds top logic and the next flop of its
+# scan chain, up to 53 um away. Those loads go behind one buffer beside the
+# register, so that the register drives only its path to the partition pin
+# (lane 0: 11.0 fF and 111 ps from the clock, against 2.8 fF and 74 ps at
+# lane 1).
+if {$level eq "otlrx"} {
+  set split_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set split 0
+  foreach {register first} $reset_registers {
+    foreach iterm [$register getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set others {}
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && [$load getInst] ne $first} {
+          lappend others $load
+        }
+      }
+      if {[llength $others] == 0 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $split_master "reset_split_$split"]
+      set split_net [odb::dbNet_create $block "reset_split_net_$split"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $split_net
+      foreach load $others {
+        $load disconnect
+        $load connect $split_net
+      }
+      lassign [$register getLocation] x y
+      $buffer setLocation [expr {$x - [$split_master getWidth]}] $y
+      $buffer setPlacementStatus PLACED
+      incr split
+    }
+  }
+  puts "reset register loads split off $split"
+}
+
 # REPAIR AND LEGALIZE
 
 # Parasitics are estimated only now, since the stitch edits the netlist.
+# The top's long nets run on M2 and M3 for half their length once routed
+# (51% of its wire), and buses from lane 0 of 115 to 129 um between two
+# BUFx3 read 225 to 245 ps of slew at SS against an estimate under 170 ps,
+# so the top puts a repeater at least every 80 um.
 estimate_parasitics -placement
-repair_design
+if {$level eq "otlrx"} {
+  repair_design -max_wire_length 80
+} else {
+  repair_design
+}
 detailed_placement
 check_placement -verbose
 
-# REPEATERS UNDER THE LANES
+# REPEATERS UNDER THE LANES AND BESIDE THE CROSSBAR
 
 # Repeaters on nets from the lanes' north-edge pins found no row within the
 # legalizer's reach and were put into the port rows under the lanes, up to
 # 98 um from their pins, so those nets ran round the lane (453 ps of slew on
 # lane 3's scan outputs). Every cell there that serves neither a port nor a
-# lane's south-edge pin goes up to the first row of the top region, west of
-# the crossbar.
+# lane's south-edge pin goes up to the channel row above its lane.
+# The column east of the crossbar is for the output port buffers. The top
+# routes only M7 over the crossbar, which runs north to south, so a net from
+# the crossbar's east side to the top band goes down the column, along the
+# channel and up again, about twice the length that the resizer sees. The
+# frame gate on the crossbar's out_valid and out_sof pins was put in the
+# column once, with its output 136 um from its flop (301 ps of slew at SS),
+# and west of the crossbar once, with its inputs 113 um from their pins
+# (324 ps). Every cell in the column on no port net, and every cell that the
+# crossbar's east-edge pins drive other than a port buffer, goes to the
+# channel's top row at the crossbar's east end. Its nets then run along the
+# channel, as the resizer sees them, and the channel's rows take their
+# repeaters.
 if {$level eq "otlrx"} {
+  set xbar_inst ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "otl_xbar"} {
+      set xbar_inst $inst
+    }
+  }
+  set east_readers [dict create]
+  foreach iterm [$xbar_inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [[$iterm getBBox] xMax] != $xbar_east} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set reader [$load getInst]
+      if {$reader eq $xbar_inst} {
+        continue
+      }
+      set out_net ""
+      foreach pin [$reader getITerms] {
+        if {[$pin isOutputSignal]} {
+          set out_net [$pin getNet]
+        }
+      }
+      if {$out_net eq "" || $out_net eq "NULL" || [llength [$out_net getBTerms]] == 0} {
+        dict set east_readers [$reader getName] 1
+      }
+    }
+  }
+  set sunk 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {![dict exists $east_readers [$inst getName]]} {
+      if {[[$inst getBBox] xMin] < $xbar_east} {
+        continue
+      }
+      set on_port 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
+          set on_port 1
+        }
+      }
+      if {$on_port} {
+        continue
+      }
+    }
+    $inst setLocation [expr {$xbar_east - [$master getWidth]}] [expr {$channel_high - 300}]
+    incr sunk
+  }
+  puts "cells moved to the channel's east end $sunk"
+
   set lifted 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -250,7 +388,7 @@ if {$level eq "otlrx"} {
       continue
     }
     lassign [$inst getLocation] x y
-    $inst setLocation [expr {min($x, $xbar_west - [$master getWidth] - 1000)}] [expr {$xbar_south + 300}]
+    $inst setLocation $x [expr {$channel_low + 300}]
     incr lifted
   }
   puts "repeaters lifted out of the rows under the lanes $lifted"

@@ -33,8 +33,15 @@ if {$level eq "otlrx"} {
   estimate_parasitics -placement
   global_route -start_incremental
 }
+# The top's long nets read up to 60% more slew once routed round the
+# partitions than on placement parasitics, so its repair aims 15% under the
+# limit, with a repeater at least every 80 um as in placement.
 unset_case_analysis [get_ports scan_en]
-repair_design
+if {$level eq "otlrx"} {
+  repair_design -slew_margin 15 -max_wire_length 80
+} else {
+  repair_design
+}
 set_case_analysis 0 [get_ports scan_en]
 if {$level ne "otlrx"} {
   global_route -start_incremental
