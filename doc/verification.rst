@@ -159,6 +159,8 @@ The shift hold misses are paths from ``rx_clk`` flops into ``clk`` synchronizers
 
 The clock case failed as intended on the final data (178.1 ps of core skew with two hold buffers on ``u_lane3/clk``). The reset case failed as intended at stage place (``u_lane2/rst_n`` 296.8 ps against 200 ps).
 
+On the top's channel-row build (``runs/top_channel.rst``), ``make own-checks`` ran the same command with its clock case: setup is +19 ps in ``func`` and +115 ps in ``shift`` at SS and hold +4 ps in both at FF, every budget holds in all four lane placements (the closest is ``rst_n`` into ``u_lane3``, 182.2 ps against 200 ps), core skew is 62.9 ps, and core insertion is 395.3 ps at SS, the one miss. The clock case failed as intended (177.8 ps of skew).
+
 Idle power
 ----------
 

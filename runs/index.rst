@@ -166,3 +166,23 @@ Every run at 4 threads (the top's stages at 8 from the top closing run), SS corn
      - 0
      - 2,493
      - ``top_closure.rst``
+   * - top channel rows, first build
+     - ``otlrx``
+     - GDS, not judged (4 slew pins and -4.8 ps shift hold at FF after the ECO)
+     - +136.3 in shift after the ECO
+     - not run
+     - -4.8 in shift after the ECO
+     - 0
+     - 0
+     - not run
+     - ``top_channel.rst``
+   * - top channel rows, second build
+     - ``otlrx``
+     - GDS, whole sign-off run, PASS
+     - +38.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 2,554
+     - ``top_channel.rst``

@@ -4,27 +4,27 @@ douc-otlrx is the receive side of one 100G OTN port: it takes an OTU4 signal as 
 
 ![otlrx after routing](runs/otlrx_layout.png)
 
-The four lanes sit along the south edge, the crossbar in the north-east corner next to the output pins, and the top's own logic in the north band (routed top, `runs/top_closure.rst`).
+The four lanes sit along the south edge, the crossbar in the north-east corner next to the output pins, and the top's own logic in the north band, with a channel of repeater rows between the lanes and the crossbar (routed top, `runs/top_channel.rst`).
 
-The design is **not signed off**. Both partitions end in SIGNOFF PASS at their own level, and a clean checkout rebuilt them to the same GDS and passed them again (`runs/top_closure.rst`). The top has been rebuilt on the closing partitions and judged by sign-off: SIGNOFF OPEN, with every check passing but the slew limit on 14 pins. Flat timing across the hierarchy is clean in both modes at SS and FF, but core clock insertion misses the plan's 350 ps (DR-10) and the top takes 11 ps more than the lane's reset budget, so the own checks do not pass. The RTL is frozen (`doc/plan.rst`, RTL freeze).
+The design is **not signed off**, because one of the project's own checks misses: core clock insertion across the hierarchy is 395.3 ps against the plan's 350 ps (DR-10). All three levels end in SIGNOFF PASS: both partitions, which clean checkouts of commits 4c3cc57 and 4669d5a rebuilt to the same databases and GDS (`runs/top_closure.rst`, `runs/top_channel.rst`), and the top from its channel-row build (`runs/top_channel.rst`). Flat timing across the hierarchy is clean in both modes at SS and FF, and every partition port is within its budget in all four lane placements. One uninterrupted `make signoff` of the final commit, top included, has not been run. The RTL is frozen (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
-Partition figures come from the clean-checkout run of commit 4c3cc57 and top figures from the top's closing build at commit 2415dc0 (`runs/top_closure.rst`), each with the run that made it. Timing is at SS (0.63 V, 100 C) and FF with 5% derates and the locked uncertainty, on extracted parasitics. The SRAM has a typical-only model, so every figure through an SRAM path, and every power and IR figure, is an estimate.
+Partition figures come from the clean-checkout runs of commits 4c3cc57 and 4669d5a, which gave the same databases, and top figures from the top's channel-row build at commit eea7c65 (`runs/top_channel.rst`), each with the run that made it. Timing is at SS (0.63 V, 100 C) and FF with 5% derates and the locked uncertainty, on extracted parasitics. The SRAM has a typical-only model, so every figure through an SRAM path, and every power and IR figure, is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, crossbar PASS; top OPEN (slew on 14 pins) | `make signoff-LEVEL` |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, crossbar PASS, top PASS | `make signoff-LEVEL` |
 | Line rate, sustained workload with 400 ns of skew | at least 111.8 Gb/s | 111.85 Gb/s, every frame bit-exact | `signoff run signoff/otlrx.toml`, run `test=workload` |
-| Core clock, sign-off setup slack | 888.9 ps, slack at least 0 | lane +22.3 ps, crossbar +19.5 ps, top +6.4 ps | `make signoff-LEVEL` |
-| Hold slack, both modes | at least 0 | lane +6.0 ps, crossbar +2.7 ps, top +4.9 ps | `make signoff-LEVEL` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | lane and crossbar pass; top 14 pins over the slew limit at SS, worst 323.9 ps (open); every port buffered | `make signoff-LEVEL` |
-| Static IR drop | 1% partitions, 2% top | lane 0.46%, crossbar 0.43%, top 1.52% | `make signoff-LEVEL` |
-| Flat timing across the hierarchy | slack at least 0 | func and shift: setup +6 ps at SS, hold +5 ps at FF | `python3 tests/flat/run.py` |
-| Core skew across the hierarchy (DR-10) | at most 100 ps | 51.1 ps at SS | `python3 tests/flat/run.py` |
-| Core insertion (DR-10) | at most 350 ps at SS | 380.2 ps (missed) | `python3 tests/flat/run.py` |
-| Partition budgets, all four lane placements | every port within budget | every port but `u_lane0` `rst_n` (211.3 ps against 200 ps); scan ports are static in func mode and timed in shift only | `python3 tests/flat/run.py` |
-| Idle standard-cell power at TT | at most 15% of full load | 14.84% with all `rx_losN` high, 14.45% disabled (51.3 mW full load) | `python3 tests/power/run.py` |
+| Core clock, sign-off setup slack | 888.9 ps, slack at least 0 | lane +22.3 ps, crossbar +19.5 ps, top +38.6 ps | `make signoff-LEVEL` |
+| Hold slack, both modes | at least 0 | lane +6.0 ps, crossbar +2.7 ps, top +10.2 ps | `make signoff-LEVEL` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass at every level; top's worst slew 165.8 ps at SS; every port buffered | `make signoff-LEVEL` |
+| Static IR drop | 1% partitions, 2% top | lane 0.46%, crossbar 0.43%, top 1.52% (estimates) | `make signoff-LEVEL` |
+| Flat timing across the hierarchy | slack at least 0 | setup +19 ps in func and +115 ps in shift at SS, hold +4 ps in both at FF | `python3 tests/flat/run.py` |
+| Core skew across the hierarchy (DR-10) | at most 100 ps | 62.9 ps at SS | `python3 tests/flat/run.py` |
+| Core insertion (DR-10) | at most 350 ps at SS | 395.3 ps (missed; 380.2 ps on the closing build) | `python3 tests/flat/run.py` |
+| Partition budgets, all four lane placements | every port within budget | every port; the top's largest `rst_n` share is 182.2 ps of 200 ps at `u_lane3`; scan ports are static in func mode and timed in shift only | `python3 tests/flat/run.py` |
+| Idle standard-cell power at TT | at most 15% of full load | 14.86% with all `rx_losN` high, 14.47% disabled (51.3 mW full load) | `python3 tests/power/run.py` |
 | Testbench, twelve runs on the RTL | every run passes | all pass | `signoff run signoff/otlrx.toml --only bench` |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.71% of branches | `make ci-bench` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | `make ci-bench` |
@@ -40,12 +40,10 @@ Partition figures come from the clean-checkout run of commit 4c3cc57 and top fig
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
-- **Top slew.** 14 pins of the top exceed 200 ps at SS (worst 323.9 ps), on nets that cross a lane or the crossbar with no row on their way. Lifting repeaters out of the port rows under the lanes took this from 46 pins and 452.9 ps. The remaining nets need repeater sites on their way (`otlrx:electrical:slew/*`).
-- **Core insertion (DR-10).** Flat timing reads 380.2 ps against 350 ps. The top's trunk takes 156 to 198 ps to the partition pins, and the partitions 215 to 240 ps behind them. A hand-built trunk would leave about 360 ps, so closing it needs shorter partition trees and a rebuild of both partitions (`flat_insertion`).
-- **Lane reset budget.** The top's share of `u_lane0`'s `rst_n` budget is 211.3 ps against 200 ps. The flat path through the pin still holds (`flat_budget_rst_n`).
+- **Core insertion (DR-10).** Flat timing reads 395.3 ps against 350 ps, at lane 3's reset register, now beside its pin under the crossbar; the top's other registers reach 387.6 ps. The channel-row build's tree came about 10 ps later than the closing build's (380.2 ps). The top's trunk takes 156 to 185 ps to the partition pins and the partitions 193 to 219 ps behind them. Three attempts have not closed it, and a hand-built trunk would leave about 360 ps, so closing it needs shorter partition trees and a rebuild of both partitions (`flat_insertion`).
 - **SRAM power in the lane limits.** The locked limits add 2 mW to each SRAM on top of its view's own power, where the requirements count 2 mW per SRAM. IR passes either way (`limit_sram_power`, a possible misstatement in the limits).
-- **Partition views.** The partitions' Liberty views omit the 5% derates, so the top's timing through them reads up to 48.9 ps more setup slack than flat timing. Flat timing, which is clean, is the reference (doc/integration.rst, Partition views).
-- **Clean-checkout run.** A clean checkout of 4c3cc57 ran `make signoff` and rebuilt both partitions to the same GDS and databases, with SIGNOFF PASS and the same figures. The top's flow changed after that commit, so the run was stopped before the top, and the top was rebuilt and judged in the working checkout. One uninterrupted `make signoff` of the final commit has not been run.
+- **Partition views.** The partitions' Liberty views omit the 5% derates, so the top's timing through them reads up to 43.2 ps more setup slack than flat timing (157.4 ps on `rx_rst_nN`, whose paths the SDC bounds by a maximum delay alone). Flat timing, which is clean, is the reference (doc/integration.rst, Partition views).
+- **Clean-checkout run.** Clean checkouts of 4c3cc57 and 4669d5a ran `make signoff` and rebuilt both partitions to the same GDS and databases, with SIGNOFF PASS and the same figures. The top's flow changed after each, so both runs were stopped before the top, and the top was rebuilt and judged in the working checkout. One uninterrupted `make signoff` of the final commit has not been run.
 
 ## Documents
 
