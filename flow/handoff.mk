@@ -107,6 +107,22 @@ $(HANDOFF)/otlrx/otlrx_flat_timing.rpt: $(foreach session,$(HANDOFF_FLAT_SESSION
 	{ echo "Flat timing of otlrx with its partitions in place (make handoff)"; \
 	  for excerpt in $^; do echo; cat $$excerpt; done; } >$@
 
+# FLAT TIMING EXCERPT
+# The committed excerpt in runs/: slack tables, skew, insertion and the worst
+# path of each session, and the partition budget table of the own flat check
+# (make flat-timing). The case cuts the last session's hold paths, which the
+# generator must refuse.
+.PHONY: flat-excerpt flat-excerpt-case
+flat-excerpt: $(HANDOFF)/otlrx/otlrx_flat_timing.rpt $(BUILD)/owncheck/flat/summary.txt flat-excerpt-case
+	$(PYTHON_EXE) flow/flat_excerpt.py $< runs/otlrx_flat_timing.txt --budgets $(BUILD)/owncheck/flat/summary.txt
+
+flat-excerpt-case: $(HANDOFF)/otlrx/otlrx_flat_timing.rpt
+	@mkdir -p $(HANDOFF_WORK)
+	@sed '/^WORST hold PATHS (shift FF/,$$d' $< >$(HANDOFF_WORK)/flat_excerpt_case.rpt
+	@if $(PYTHON_EXE) flow/flat_excerpt.py $(HANDOFF_WORK)/flat_excerpt_case.rpt \
+	  $(HANDOFF_WORK)/flat_excerpt_case.txt >/dev/null 2>&1; then \
+	  echo "flat_excerpt.py passed a report without its last hold paths"; exit 1; fi
+
 # PIN ORDERS
 # The committed pin tables, one a level. The case moves the lane's clk pin
 # into the middle of the die, which the generator must refuse.

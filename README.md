@@ -54,6 +54,7 @@ Every miss stands in `signoff/pending` with its figure and cause:
 - `doc/test_plan.rst` and `doc/verification.rst`: the bench runs and the project's own checks.
 - `doc/integration.rst`: what chip integration needs: abutment, pins, clocks, supplies, resets, idle, scan and constraints.
 - `doc/pins/LEVEL.csv`: the pin order of each level, generated from its final DEF by `make pin-orders`.
+- `runs/otlrx_flat_timing.txt`: slack tables, core skew and insertion and the worst paths of each flat timing session, generated from the hand-off's flat report by `make flat-excerpt`.
 
 ## Tools
 
@@ -71,6 +72,7 @@ The project needs the `signoff` command installed on the machine (the project's 
     make layout-pictures       # runs/LEVEL_layout.png from each GDS
     make -j2 handoff           # views for chip integration in build/handoff/LEVEL/
     make pin-orders            # doc/pins/LEVEL.csv from each final DEF
+    make flat-excerpt          # runs/otlrx_flat_timing.txt, a short excerpt of the hand-off's flat timing report
     make model                 # Murphi models of the deskew protocol (about 3 minutes, outside CI)
 
 The test command, which `.ci/run` calls, is
