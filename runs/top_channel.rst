@@ -22,7 +22,7 @@ Fixes
 -----
 
 - **Channel rows** (``flow/floorplan.tcl``). The channel keeps 23 rows across the core, from one row above the lanes' grid halo to the crossbar's. The lowest row that the halo leaves is dropped as well: its rail lies on the halo's edge, where the M5 straps end short of it, and a first build's placement estimate read 8.05 mV on VDD there (1.28%, against 0.50% before). Without it the estimate reads 0.43% on VDD and 0.64% on VSS, as before.
-- **Logic out of the channel** (``flow/place.tcl``). Global placement sees the channel as blocked, and the block is lifted for the resizer and the legalizer. The first build's placement had 50 cells in the channel, all repeaters, reset registers and their inverters.
+- **Logic out of the channel** (``flow/place.tcl``). Global placement sees the channel as blocked, and the block is lifted for the resizer and the legalizer. The first build's placement had 50 cells in the channel, all repeaters, reset registers and their inverters. The second's had 137, all of those kinds but the frame gate (below), and its final database 168.
 - **Reset registers** (``flow/place.tcl``). A lane's reset register goes into the channel row above its ``rst_n`` pin, and its other loads go behind one BUFx2 beside it (5 buffers).
 - **Repeaters** (``flow/place.tcl``). Cells in the port rows under the lanes that serve no port or south-edge pin now go up to the channel row above their lane, not to the top band. Cells in the east column on no port net, and every cell that the crossbar's east-edge pins drive other than a port buffer, go to the channel's top row at the crossbar's east end, so that their nets run along the channel as the resizer sees them.
 - **Margins** (``flow/route.tcl``, ``flow/eco.tcl``, top only). Slew is repaired 15% under the limit, with a repeater at least every 80 um, at placement, after global routing and in the ECO. The ECO repairs hold 12 ps and setup 10 ps over the limit at the top. The partitions run the same commands as before, and their databases are unchanged.
