@@ -71,7 +71,7 @@ The global-route miss before repair was ``rx_los3`` into its synchroniser, which
 Second build
 ------------
 
-The second build adds the crossbar's east-end rule, the 80 um repeater spacing and the ECO's top margins to the first. It ran with ``make gds-otlrx`` at 8 threads in a copy of the working checkout with the same files and the same partition databases, while the first build's sign-off was being set up, and its build folder then replaced the first build's; sign-off, flat timing and the hand-off ran on it in the working checkout. Its placement is a fresh run from the same floorplan and grid; its stage logs are kept but for placement's, which a stopped rerun overwrote (the figures below were read before).
+The second build adds the crossbar's east-end rule, the 80 um repeater spacing and the ECO's top margins to the first. It ran with ``make gds-otlrx`` at 8 threads in a copy of the working checkout with the same files and the same partition databases, and its build folder then replaced the first build's; sign-off, flat timing and the hand-off ran on it in the working checkout. Its placement is a fresh run from the same floorplan and grid; its stage logs are kept but for placement's, which a stopped rerun overwrote (the figures below were read before).
 
 .. list-table::
    :header-rows: 1
