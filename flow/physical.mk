@@ -38,7 +38,15 @@ $(BUILD)/%/2_pdn.odb: $(BUILD)/%/2_pdn.hash
 $(PLACE_HASHES): $(BUILD)/%/3_place.hash: $(BUILD)/%/2_pdn.odb FORCE
 	$(call input_hash,$(filter-out FORCE,$^) flow/place.tcl flow/common.tcl flow/sdc/$*_func.sdc \
 	  $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl),level=$* threads=$(call level_threads,$*))
-$(BUILD)/otlrx/3_place.hash: $(call partition_libs,SS) $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/3_place.json) flow/top_ports.tcl
+$(BUILD)/otlrx/3_place.hash: $(call partition_libs,SS) $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/3_place_power.txt) flow/top_ports.tcl
+
+# The top reads only each partition's placed power from its placement
+# record, for its IR estimate. The record also holds its run time, so the top
+# hashes the power alone, and a partition placed again to the same result
+# does not place the top again.
+$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/3_place_power.txt): %/3_place_power.txt: %/3_place.json
+	$(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["power_mw"])' $< >$@.new
+	mv $@.new $@
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.hash
 	$(call run_openroad,$*,place,3_place)

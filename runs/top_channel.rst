@@ -184,6 +184,11 @@ With that row and the reset budget row taken out of ``signoff/pending``, the sec
 
 ``make own-checks`` on the second build passed every check but flat timing, whose one miss is core insertion (above); each check's fault case failed as intended. ``make -j2 handoff`` rebuilt the top's views from the second build (Partition views in doc/integration.rst: views up to 43.2 ps optimistic in setup at SS, 48.9 ps on the closing build).
 
+Placement record in the top's hash
+----------------------------------
+
+A stopped rerun of the lane's placement gave the same database, but its placement record (``build/otl_lane/3_place.json``) holds the run time, which the top's placement hashed, so the top would have been placed again. The top reads only each partition's placed power from that record, for its IR estimate, so it now hashes that figure alone (``build/PART/3_place_power.txt``, ``flow/physical.mk``).
+
 Clean checkout
 --------------
 
@@ -195,4 +200,3 @@ Not done
 - One uninterrupted ``make signoff`` of the final commit, top included.
 - Core insertion. In the first build the channel rows did not bring the trunk's buffers nearer the far lane pins: the builder placed them where it had in the closing build.
 - The top's placement log of the second build was overwritten by a stopped rerun, so its figures above are those read from the log before.
-- The lane's placement record (``build/otl_lane/3_place.json``) holds its run time, which the top's placement hashes, so a lane placement run again with the same result still places the top again.
