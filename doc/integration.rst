@@ -36,7 +36,7 @@ Hand-off views
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The kit has one set of extraction rules, so the three SPEF files of a level are the same extraction. Each Liberty view is written in a session of its own corner from the func constraints without the port driving cell, and the view of ``otlrx`` reads its partitions' views of the same corner. The constraints are written by the timer from the files of the flow, with every port delay resolved to the register clock pin nearest the mean clock arrival, so they need nothing from the build machine.
 
-The committed pin tables ``doc/pins/LEVEL.csv`` are made by ``make pin-orders``. They hold the tables of the top's channel-row build (commit eea7c65), whose pins are where the closing build had them.
+The committed pin tables ``doc/pins/LEVEL.csv`` are made by ``make pin-orders``. They hold the tables of the release run (commit f9830bc).
 
 The SRAM (``fakeregfile_64x64``, 20 instances) has no layout in the kit and is an empty cell in every GDS. The chip merge must supply its layout.
 
@@ -66,35 +66,27 @@ The outline is fixed at 329.184 x 168.480 um. The LEF obstructs M1 to M9 over th
 
 The SerDes pins of lane N lie under partition ``u_laneN``, so the PHY's lane N belongs below that span. The pin tables give every pin with its side, layer, order along the side and the centre of its shape. Order counts from the west on the north and south edges and from the south on the east and west edges. Supply straps have the side ``area``.
 
-Pin spans of the channel-row build, centres in um (``make pin-orders``):
+Pin spans of the release run, centres in um (``make pin-orders``):
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Span
-     - Pass
    * - ``rx_data0`` to ``rx_clk0``
      - x 31.164 to 51.804
-     - channel
    * - ``rx_data1`` to ``rx_clk1``
      - x 113.244 to 133.884
-     - channel
    * - ``rx_data2`` to ``rx_clk2``
      - x 195.324 to 215.964
-     - channel
    * - ``rx_data3`` to ``rx_clk3``
      - x 277.404 to 298.044
-     - channel
    * - ``out_data[0]`` to ``out_sof``
      - y 109.020 to 166.864
-     - channel
    * - ``rst_n`` to ``mgmt_out_valid``
      - x 125.148 to 204.012
-     - channel
    * - ``scan_en`` to ``scan_out[77]``
      - y 107.676 to 168.012
-     - channel
 
 Clocks
 ------
@@ -122,7 +114,7 @@ The five clocks are asynchronous to each other in func. Every clock must keep ru
 
 The port delays of the management and output streams count from the mean arrival of ``clk`` at the top's own registers. The chip's tree should therefore treat the ``clk`` pin as a sink with that arrival as its insertion, so that the ring and the FEC decoder are clocked with the block's registers. The SerDes inputs count from ``rx_clkN`` at the pin, because the PHY forwards that clock with its data, and need no insertion from the chip.
 
-Clock arrival of the channel-row build, from the clock pin to the registers:
+Clock arrival of the release run, from the clock pin to the registers:
 
 .. list-table::
    :header-rows: 1
@@ -132,48 +124,42 @@ Clock arrival of the channel-row build, from the clock pin to the registers:
      - TT
      - FF
      - Run
-     - Pass
    * - ``clk``, mean arrival at the top's own registers (insertion to present)
      - 346.2 ps
      - 256.3 ps
      - 205.1 ps
      - ``make signoff-otlrx``
-     - channel
    * - ``clk``, latest arrival at any flop or SRAM of the assembled design
      - 395.3 ps
      -
      - 238.5 ps
      - ``python3 tests/flat/run.py``
-     - channel
    * - ``clk``, skew over the flops of the assembled design
      - 62.9 ps
      -
      - 44.2 ps
      - ``python3 tests/flat/run.py``
-     - channel
    * - ``rx_clkN``, latest arrival
      - 219.9 ps
      -
      - 127.8 ps
      - ``python3 tests/flat/run.py``
-     - channel
    * - ``rx_clkN``, skew
      - 5.9 ps
      -
      - 5.2 ps
      - ``python3 tests/flat/run.py``
-     - channel
 
 The flat report of the hand-off gives the same skew and insertion. The clock tree arcs in the Liberty of ``otlrx`` leave out the insertion inside the partitions. At SS they read 106 to 376 ps on ``clk`` and 22 to 26 ps on ``rx_clkN`` (``otlrx_SS.lib``, written by ``flow/handoff_views.tcl`` as ``make handoff`` runs it), so the chip's tree must take the table above instead. The port arcs of the Liberty are complete and count from the pin. A ring that is not clocked with the block's registers sees their insertion as a hold requirement, up to 224.1 ps after the ``clk`` edge at ``mgmt_in_data[27]`` at SS and 153.1 ps at ``mgmt_in_data[26]`` at FF in the same views.
 
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS``, at 0.70 V at TT. Each is a pin of 30 straps on M9, 1.6 um wide, at a pitch of 10.8 um. ``VSS`` straps are centred at x 6.696 um and every 10.8 um on and run from y 0.261 to 168.470 um, and ``VDD`` straps lie 3.2 um east of them and run from y 0.261 to 168.219 um (pin table of the channel-row build, ``make pin-orders``). The partitions take their supply from the top's grid through their own M6 pins.
+The block has one supply, ``VDD`` and ``VSS``, at 0.70 V at TT. Each is a pin of 30 straps on M9, 1.6 um wide, at a pitch of 10.8 um. ``VSS`` straps are centred at x 6.696 um and every 10.8 um on and run from y 0.261 to 168.470 um, and ``VDD`` straps lie 3.2 um east of them and run from y 0.261 to 168.219 um (pin table of the release run, ``make pin-orders``). The partitions take their supply from the top's grid through their own M6 pins.
 
 We planned the static drop inside the block at 3% per rail, measured from its M9 pins with ideal supplies, as 1% inside a partition and 2% in the top. Whatever the chip's own grid drops up to the M9 pins comes on top of it.
 
-Power and drop of the channel-row build follow; the partitions' figures are those of the closing build, whose databases it keeps. The power of each level is from the workload run at TT in func. The SRAMs, whose typical-only model gives about 41 mW per lane, are part of every figure but the crossbar's, so those figures are estimates.
+Power and drop of the release run follow. The power of each level is from the workload run at TT in func. The SRAMs, whose typical-only model gives about 41 mW per lane, are part of every figure but the crossbar's, so those figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -181,35 +167,27 @@ Power and drop of the channel-row build follow; the partitions' figures are thos
    * - Figure
      - Value
      - Run
-     - Pass
    * - Power of ``otlrx`` (estimate)
      - 212.7 mW
      - ``make signoff-otlrx``
-     - channel
    * - Current per rail, ``VDD`` in and ``VSS`` out (estimate)
      - 304 mA (212.7 mW at 0.70 V)
      - ``make signoff-otlrx``
-     - channel
    * - Power of one lane (estimate)
      - 48.2 mW
      - ``make signoff-otl_lane``
-     - closing
    * - Power of the crossbar
      - 12.4 mW
      - ``make signoff-otl_xbar``
-     - closing
    * - Static drop of ``otlrx``, ``VDD`` and ``VSS`` (estimate)
      - 1.36% (9.5 mV) and 1.52% (10.7 mV) at ``u_lane2``, against 2% in sign-off and 3% planned for the block
      - ``make signoff-otlrx``
-     - channel
    * - Static drop inside a lane, ``VDD`` and ``VSS`` (estimate)
      - 0.46% and 0.44% at an SRAM, against 1%
      - ``make signoff-otl_lane``
-     - closing
    * - Static drop inside the crossbar, ``VDD`` and ``VSS``
      - 0.43% and 0.29%, against 1%
      - ``make signoff-otl_xbar``
-     - closing
 
 The top's drop and a lane's own drop add up to 1.99% of the supply, within the 3% planned for the block.
 
@@ -262,19 +240,15 @@ The port is idle while ``CONTROL.ENABLE`` is 0 or all four ``rx_losN`` are high,
    * - Figure
      - Value
      - Run
-     - Pass
    * - Standard-cell power at TT, full load
      - 51.3 mW
      - ``python3 tests/power/run.py``
-     - channel
    * - Standard-cell power at TT, idle with all ``rx_losN`` high
      - 7.63 mW (14.86% of full load, limit 15%)
      - ``python3 tests/power/run.py``
-     - channel
    * - Standard-cell power at TT, idle with ``ENABLE`` cleared
      - 7.43 mW (14.47%)
      - ``python3 tests/power/run.py``
-     - channel
 
 Scan
 ----
@@ -300,7 +274,7 @@ The block has 78 chains behind ``scan_in[77:0]`` and ``scan_out[77:0]``, with on
      - crossbar, chains 0 to 17
      - ``clk``
 
-Chain lengths of the channel-row build at the top and the closing build in the partitions, the same in every lane:
+Chain lengths of the release run, the same in every lane:
 
 .. list-table::
    :header-rows: 1
@@ -308,23 +282,18 @@ Chain lengths of the channel-row build at the top and the closing build in the p
    * - Chains
      - Flops per chain
      - Run
-     - Pass
    * - top
      - 223 or 224
      - ``make place-otlrx``, checked by ``python3 tests/scan/run.py``
-     - channel
    * - lane, on ``clk``
      - 199 or 200
      - ``make place-otl_lane``, checked by ``python3 tests/scan/run.py``
-     - closing
    * - lane, on ``rx_clkN``
      - 193
      - ``make place-otl_lane``, checked by ``python3 tests/scan/run.py``
-     - closing
    * - crossbar
      - 235
      - ``make place-otl_xbar``, checked by ``python3 tests/scan/run.py``
-     - closing
 
 A full load therefore takes 235 shift cycles, 2.35 us at 10 ns.
 
@@ -379,7 +348,7 @@ Delays outside the block count from the mean clock arrival at the top's register
 Partition views
 ---------------
 
-The flow and sign-off time the top with each partition as its Liberty view, and flat timing of the assembled design is the reference. The views leave out the 5% derates inside the partition, and their input checks take no transition table, so a slow edge at a partition pin is not seen. Through the partition pins the views therefore read more slack than flat timing, by up to 43.2 ps of setup and 26.4 ps of hold at SS, leaving out ``rx_rst_nN``, whose paths the SDC bounds by a maximum delay alone (``otlrx_views_against_flat.rpt`` of the channel-row build, written by ``flow/compare_views.py`` as ``make handoff`` runs it). 227 of 372 figures differ by more than 5 ps. The largest differences by port group:
+The flow and sign-off time the top with each partition as its Liberty view, and flat timing of the assembled design is the reference. The views leave out the 5% derates inside the partition, and their input checks take no transition table, so a slow edge at a partition pin is not seen. Through the partition pins the views therefore read more slack than flat timing, by up to 43.2 ps of setup and 26.4 ps of hold at SS, leaving out ``rx_rst_nN``, whose paths the SDC bounds by a maximum delay alone (``otlrx_views_against_flat.rpt`` of the release run, written by ``flow/compare_views.py`` as ``make handoff`` runs it). 227 of 372 figures differ by more than 5 ps. The largest differences by port group:
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +383,7 @@ Every flat figure meets its check, so the block's timing holds. A chip flow that
 Open items
 ----------
 
-The block is not signed off, because core clock insertion across the hierarchy misses the plan's limit. Both partitions end their own sign-off in PASS, and clean checkouts of commits 4c3cc57 and 4669d5a rebuilt them to the same GDS and passed them again. The top, rebuilt on them with the flow of commit eea7c65, ends SIGNOFF PASS.
+The block is not signed off, because core clock insertion across the hierarchy misses the plan's limit. Release 1.0 is commit f9830bc. One ``make signoff`` from a clean checkout of it rebuilt every level to GDS and ended in SIGNOFF PASS at all three levels, and each level passed ``signoff run --release`` as well (``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -441,4 +410,4 @@ Not checked or not yet made:
 - The SRAM is an empty cell in every GDS, and the kit has no antenna rules.
 - Every figure through an SRAM path, and every power and drop figure that includes a lane, rests on the SRAM's typical-only model.
 - The clock tree arcs in the Liberty of ``otlrx`` leave out the insertion inside the partitions (Clocks).
-- ``make signoff`` has not run in one go on the final commit with the top included. ``make -j2 handoff`` ran as one target on the channel-row build's databases, and the figures above come from it and from the runs named.
+- ``make -j2 handoff`` ran as one target on the release run's databases, and the figures above come from it and from the runs named.

@@ -376,7 +376,7 @@ Clocking
 
 The five clocks are asynchronous to each other. Setup is met at SS (0.63 V, 100 C), and hold at SS and at FF. The SRAM Liberty has a single typical table, so every figure on an SRAM path at SS or FF is an estimate. Every crossing goes through ``otl_sync`` or the lane FIFO and is bounded by one core period.
 
-Core skew is held within 100 ps across the hierarchy and core insertion delay within 350 ps at SS. The ``clk`` pin near the middle of the north edge reaches the far lane corners in about 315 um. The tree balances the gated and the ungated branches, and the insertion delay is published in the integration notes, because the port budgets of the output and management streams count from the clock at the registers.
+Core skew is held within 100 ps across the hierarchy and core insertion delay within 350 ps at SS. The ``clk`` pin near the middle of the north edge reaches the far lane corners in about 315 um. The tree balances the gated and the ungated branches, and the insertion delay is published in the integration notes, because the port budgets of the output and management streams count from the clock at the registers. The release run measured 62.9 ps of skew and 395.3 ps of insertion at SS, so the insertion limit is missed: the top's trunk takes 156 to 185 ps to the partition pins and each partition 193 to 219 ps behind its pin (``runs/release_1_0.rst``).
 
 Clock gates sit at the root of each branch, each an ``otl_clock_gate``. Every gated register sees exactly one gate and no gate is nested:
 
@@ -507,5 +507,7 @@ RTL freeze
 The RTL is frozen from the commit that adds this section. Every level has been taken to GDS and through a whole sign-off run in both modes, the flat timing and idle power scripts have run on the routed design, and coverage runs in CI (first full pass, in the run records). A later RTL change needs a reason from a report, a review or a failing test, and the change and its reason go into the commit message and the run records.
 
 The outline is fixed with the RTL. The die is 329.184 x 168.480 um (55,460.9 um2, 1.95:1), with the lanes at 80.352 x 97.200 um, the crossbar at 110.592 x 60.480 um, 1.7 um between lanes and an 8.89 um channel under the crossbar (Floorplan). This die area is the goal to hold on ``die_area_um2``.
+
+Release 1.0 is commit f9830bc, on the frozen RTL. One ``make signoff`` from a clean checkout of it ended in SIGNOFF PASS at all three levels, and each level passed ``signoff run --release``. The design is not signed off, because core insertion across the hierarchy misses its limit (Clocking).
 
 The last RTL changes before the freeze were to assertions only (they arm after eight cycles of reset, because flops power up at any value), and they leave every synthesized netlist as it was.

@@ -168,3 +168,8 @@ Two more show only on one stream and in one case:
 
 - The ID check of ``avail`` in one writer. Without it, the stream whose ID change or return to frame completes a permutation offers ``avail`` from its old P until its FAS word sets the new one, and the first flag sample of the search takes it. ``lane_ids`` builds this case on two of the 20 streams, where the port then realigns several frames late, past the 2,200-cycle limit. A turn for each stream would take about 40 frames more per stream, which the run time does not allow.
 - The load of the ID that P was counted from, moved early in one writer. It opens the same gap for two or three cycles, which at line rate fall between the first flag sample of the search and the next. The search could take them only if an ``rx_validN`` gap held back the last byte of the FAS word on the stream that completes a permutation.
+
+Each partition's own sign-off draws its own mutants. Their survivors in the release run have neither a test nor a written reason yet:
+
+- ``otl_lane``: ``difference_valid`` held at 1 in a writer, the FIFO's ``hold`` held at 0 in ``rd_live``, and bit 3 of the increment of ``word_gap`` inverted.
+- ``otl_xbar``: ``lane_map_q[25]`` held at 1, and ``row_start_q`` inverted as the load condition of ``rotation_q`` and of ``lane_map_q``.

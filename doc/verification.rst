@@ -130,7 +130,7 @@ Commands::
 
 The script prints a table of the sessions, clocks and budgets, then one ``FIGURES`` line (``flat_setup_ns`` and ``flat_hold_ns`` for each mode and corner, ``core_skew_ps``, ``core_insertion_ps``), and writes the same to ``build/owncheck/flat/summary.txt``.
 
-We ran it on the final netlists and SPEF of every level with ``python3 tests/flat/run.py`` (first full pass, in the run records). The four sessions took about 2 minutes:
+We ran it in the release run, ``make signoff`` from a clean checkout of commit f9830bc, which calls ``make own-checks`` (``runs/release_1_0.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -139,27 +139,23 @@ We ran it on the final netlists and SPEF of every level with ``python3 tests/fla
      - Worst setup slack
      - Worst hold slack
    * - ``func`` SS
-     - 39 ps
-     - 30 ps
+     - +19.5 ps (``clk``)
+     - +23.9 ps
    * - ``func`` FF
-     - 188 ps (not judged)
-     - 7 ps
+     - +186.4 ps (not judged)
+     - +4.5 ps
    * - ``shift`` SS
-     - 818 ps
-     - -119.2 ps, 195 endpoints
+     - +114.7 ps (maximum delay paths)
+     - +23.9 ps
    * - ``shift`` FF
-     - 853 ps (not judged)
-     - -89.2 ps, 195 endpoints
+     - +223.4 ps (not judged)
+     - +4.5 ps
 
-The core clock has 48.3 ps of skew across the hierarchy at SS (limit 100 ps) and 376.3 ps of insertion at a crossbar flop (limit 350 ps), which is a miss. About 170 ps of it is the top's trunk, with the delay buffers that the tree builder adds for the partitions, and about 200 ps lies inside each partition. The lane clocks have 9.3 ps of skew and 201.4 ps of insertion.
+The core clock has 62.9 ps of skew across the hierarchy at SS (limit 100 ps) and 395.3 ps of insertion at lane 3's reset register in the top (limit 350 ps), which is the one miss. The top's trunk takes 156 to 185 ps from the ``clk`` pin to the partition pins, and each partition 193 to 219 ps behind its pin. The lane clocks have 5.9 ps of skew and 219.9 ps of insertion at SS.
 
-Every functional budget holds in all four lane placements. The smallest margins are 18.4 ps on ``rst_n`` into ``u_lane0``, 50.7 ps on the SerDes inputs of ``u_lane2`` and ``u_lane3`` and 58 ps on the crossbar's ``out_*``. Three scan ports miss their 400 ps func-mode budget (``u_lane3`` ``scan_in[10]`` 455.7 ps and ``scan_out[11]`` 472.7 ps, ``u_xbar`` ``scan_out[0]`` 466.3 ps), since the top stitches these chains across the die without a pipeline flop. In shift mode every scan budget holds.
+Every budget holds in all four lane placements. The smallest margins in ``func`` are 17.8 ps on ``rst_n`` into ``u_lane3``, 32.3 ps on the crossbar's ``out_*`` and 57.6 to 58.7 ps on the SerDes inputs of the four lanes. In ``shift`` the smallest is 351.5 ps on the crossbar's scan inputs. The clock case failed as intended (177.8 ps of core skew with two hold buffers on ``u_lane3/clk``).
 
-The shift hold misses are paths from ``rx_clk`` flops into ``clk`` synchronizers inside the lanes. The tester runs every clock from one source in shift mode, and the core clock reaches a lane about 180 ps after its ``rx_clk``. These paths end on D inputs that capture nothing while ``scan_en`` is 1. A clock-to-clock false path in ``flow/sdc/otlrx_shift.sdc`` cleared them, but it also left the lanes' ``rx_clk`` scan outputs unconstrained, so it was not kept. The misses stand in ``signoff/pending``.
-
-The clock case failed as intended on the final data (178.1 ps of core skew with two hold buffers on ``u_lane3/clk``). The reset case failed as intended at stage place (``u_lane2/rst_n`` 296.8 ps against 200 ps).
-
-On the top's channel-row build (``runs/top_channel.rst``), ``make own-checks`` ran the same command with its clock case: setup is +19 ps in ``func`` and +115 ps in ``shift`` at SS and hold +4 ps in both at FF, every budget holds in all four lane placements (the closest is ``rst_n`` into ``u_lane3``, 182.2 ps against 200 ps), core skew is 62.9 ps, and core insertion is 395.3 ps at SS, the one miss. The clock case failed as intended (177.8 ps of skew).
+Earlier runs are in the run records. The first full pass had 376.3 ps of insertion and missed hold in ``shift`` on paths from ``rx_clk`` flops into ``clk`` synchronizers. The closure pass gave those paths asynchronous timing in the shift SDC, with the scan check as its proof (the closure pass record, Shift-mode crossings).
 
 Idle power
 ----------
@@ -246,7 +242,7 @@ We ran the three commands of the check on the present synthesized netlists and t
 
 Every driver pin was annotated, and no toggle rate was capped. With ``tests/cases/power_gates_open.json`` the synthesis run failed as intended, at 86.77% in ``idle_los`` and 91.30% in ``idle_enable``.
 
-Both idle states pass with a margin of under a quarter of a point. By level (``python3 tests/power/run.py``):
+In the release run (``runs/release_1_0.rst``) the final-stage check read 51.34 mW of standard-cell power in ``full``, with 123.70 mW in the SRAMs, 7.63 mW in ``idle_los`` (14.86%) and 7.43 mW in ``idle_enable`` (14.47%). Every driver pin was annotated, and no toggle rate was capped. By level:
 
 .. list-table::
    :header-rows: 1
@@ -256,19 +252,19 @@ Both idle states pass with a margin of under a quarter of a point. By level (``p
      - ``idle_los``
      - ``idle_enable``
    * - each lane copy
-     - 7.33 to 7.37 mW
+     - 7.35 to 7.38 mW
      - 0.19 mW
      - 0.19 mW
    * - ``u_xbar``
-     - 13.93 mW
+     - 13.96 mW
      - 0.03 mW
      - 0.03 mW
    * - top's own cells
-     - 7.56 mW
-     - 6.72 mW
-     - 6.51 mW
+     - 7.91 mW
+     - 6.84 mW
+     - 6.64 mW
 
-The top carries 89% of the idle figure, and almost all of it runs on the never-gated ``clk`` as the plan requires. In the ``idle_los`` instance table, the ``clk_regs`` branch of the tree (327 buffers) draws 2.81 mW and the 1,890 flops of the register file, counters and loss-of-frame timers (``u_regs``) 2.77 mW. The management flops add 0.37 mW. Each lane keeps 0.19 mW. Of this, 0.11 mW is the 437 hold buffers on its ``rx_data`` inputs, which still toggle with the SerDes data ahead of the closed receive gate, and 0.05 mW is the ungated part of the ``rx_clk`` tree, which feeds that gate and the ``rx_clk`` synchronizers. The crossbar keeps only its leakage.
+The top carries 90% of the idle figure, and almost all of it runs on the never-gated ``clk`` as the plan requires. The instance table of the first full pass showed where: in ``idle_los`` the ``clk_regs`` branch of the tree (327 buffers) drew 2.81 mW and the 1,890 flops of the register file, counters and loss-of-frame timers (``u_regs``) 2.77 mW, and the management flops 0.37 mW. Each lane kept 0.19 mW, of which 0.11 mW was the 437 hold buffers on its ``rx_data`` inputs, which still toggle with the SerDes data ahead of the closed receive gate, and 0.05 mW the ungated part of the ``rx_clk`` tree, which feeds that gate and the ``rx_clk`` synchronizers. The crossbar keeps only its leakage.
 
 Up to the first full pass the final stage kept the SDC's ideal clocks, so flops and tree buffers were rated at a slew of 0 ps. It also took the design total of the power report, which falls 0.02 mW short of the sum of its groups. The same run before and after:
 
@@ -291,7 +287,9 @@ Up to the first full pass the final stage kept the SDC's ideal clocks, so flops 
 Against sign-off's power
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off reports 48.15 mW for ``otl_lane``, 12.32 mW for ``otl_xbar`` and 212.30 mW for ``otlrx``, at TT on the run ``test=workload`` (``make signoff-otl_lane``, ``make signoff-otl_xbar``, ``make signoff-otlrx``). These are not standard-cell figures:
+We made this comparison on the final databases of the first full pass, and did not repeat it on the release run, whose sign-off reads 48.17 mW for ``otl_lane``, 12.37 mW for ``otl_xbar`` and 212.68 mW for ``otlrx``.
+
+On the first full pass, sign-off reports 48.15 mW for ``otl_lane``, 12.32 mW for ``otl_xbar`` and 212.30 mW for ``otlrx``, at TT on the run ``test=workload`` (``make signoff-otl_lane``, ``make signoff-otl_xbar``, ``make signoff-otlrx``). These are not standard-cell figures:
 
 - Of the lane's 48.15 mW, 40.93 mW are its five SRAMs. The SRAM Liberty gives 30.93 mW (6.19 mW each, nearly all of it internal power), and ``[power] macro_mw.fakeregfile_64x64 = 2.0`` in the lane's limits adds 2 mW to each instance on top of that. The lane's standard cells come to 7.22 mW.
 - The top counts each partition instance at its own level's figure, 4 x 48.15 + 12.32 = 204.91 mW, so its own cells come to 7.39 mW.
@@ -373,7 +371,7 @@ None of the remaining differences touches the idle ratio, which compares windows
 Latest results
 --------------
 
-These were run with ``make xcheck scan-check vt-share channels check-gds-case`` on the placed databases of the first full pass (the frozen RTL, in the run records).
+These come from the release run, in which ``make signoff`` ran ``make own-checks`` on a clean checkout of commit f9830bc (``runs/release_1_0.rst``). The flat timing miss stopped ``make`` before the idle power check and the GDS case, which then ran in the same checkout with ``make -k idle-power check-gds-case``.
 
 .. list-table::
    :header-rows: 1
@@ -385,19 +383,27 @@ These were run with ``make xcheck scan-check vt-share channels check-gds-case`` 
    * - ``tests/xcheck/run.py --fault ...``
      - fault caught in both cases (1,196 and 1,180 failing cycles)
    * - ``tests/scan/run.py``
-     - PASS: ``otl_lane`` 12 chains of 193 to 200 flops (2,382), ``otl_xbar`` 18 chains of 235 (4,230), ``otlrx`` 12 chains of 223 or 224 (2,680)
+     - PASS: ``otl_lane`` 12 chains of 193 to 200 flops (2,382), ``otl_xbar`` 18 chains of 235 (4,230), ``otlrx`` 12 chains of 223 or 224 (2,680), each on one clock
+   * - ``tests/scan/run.py --level otl_lane --cut`` and ``--mix``
+     - faults caught: the cut chain in the netlist trace and in simulation, the joined chain by the clock check, the length limit and the simulation
    * - ``tests/vt_share.py``
-     - PASS: 47 SLVT cells of 87,940 in the assembled design (0.1%), at most 0.1% at each level
+     - PASS: 91 SLVT cells of 89,522 in the assembled design (0.1%), at most 0.1% at each level
    * - ``tests/vt_share.py tests/cases/vt_share_bad.v``
      - FAIL as intended, 40.0% SLVT
    * - ``tests/channels.py``
-     - PASS: 1.728 um between neighbouring lanes, 8.472 um from lanes 2 and 3 to the crossbar. Utilization at start and after placement is 54.8% and 58.5% for ``otl_lane``, 50.0% and 56.7% for ``otl_xbar``.
+     - PASS: 1.728 um between neighbouring lanes, 8.892 um from lanes 2 and 3 to the crossbar. Utilization at start and after placement is 54.8% and 58.5% for ``otl_lane``, 50.0% and 57.0% for ``otl_xbar``.
    * - ``tests/channels.py tests/cases/channels_bad.json``
      - FAIL as intended, 19.728 um between ``u_lane1`` and ``u_lane2``
+   * - ``tests/flat/run.py``
+     - FAIL on core insertion alone, 395.3 ps against 350 ps (Flat timing)
+   * - ``tests/flat/run.py --fault tests/cases/flat_clock_delay.json``
+     - fault caught, 177.8 ps of core skew
+   * - ``tests/power/run.py``
+     - PASS: 14.86% with all ``rx_losN`` high and 14.47% disabled, of 51.34 mW (Idle power); the fault case caught at synthesis in both windows
    * - ``flow/stream_gds.py`` on ``tests/cases/stream_no_layout.def``
      - fails as intended on a placed master with no layout
 
-The scan script's cut case (``--cut``) and the altered stitch report were last run on the placed databases of commit dbb6e15, where every level failed them in the netlist trace and in simulation.
+The scan script's cut case at every level (``--cut`` without ``--level``) and the altered stitch report were last run on the placed databases of commit dbb6e15, where every level failed them in the netlist trace and in simulation.
 
 A stitch report with one chain length changed by one was also tried on a copy of the top level, and the scan script failed it in the trace, the flop count and the simulation. The four-state check runs in about 3 s, the scan check in about 1.5 min for all three levels, and the other two in a few seconds each.
 

@@ -186,3 +186,33 @@ Every run at 4 threads (the top's stages at 8 from the top closing run), SS corn
      - 0
      - 2,554
      - ``top_channel.rst``
+   * - release 1.0, clean checkout of f9830bc
+     - ``otl_lane``
+     - GDS, ``make signoff`` and ``--release``, PASS
+     - +22.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 1,906
+     - ``release_1_0.rst``
+   * - release 1.0, clean checkout of f9830bc
+     - ``otl_xbar``
+     - GDS, ``make signoff`` and ``--release``, PASS
+     - +19.5
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 3,763
+     - ``release_1_0.rst``
+   * - release 1.0, clean checkout of f9830bc
+     - ``otlrx``
+     - GDS, ``make signoff`` and ``--release``, PASS
+     - +38.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 2,554
+     - ``release_1_0.rst``
