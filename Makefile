@@ -134,8 +134,8 @@ idle-power: $(FINAL_VIEWS)
 # SIGN-OFF
 # Every level is rebuilt to GDS, partitions first, and judged by the sign-off
 # command, then the own checks run. The two partitions build side by side,
-# four threads each. A level that fails does not stop the others, and the run
-# fails at the end.
+# four threads each. A level or an own check that fails does not stop the
+# others, and the run fails at the end.
 SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?= --record
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
@@ -151,7 +151,7 @@ signoff:
 	status=0; \
 	$(MAKE) -k -j2 $(addprefix signoff-,$(PARTITIONS)) || status=1; \
 	for target in signoff-otlrx own-checks; do \
-	  $(MAKE) $$target || status=1; \
+	  $(MAKE) -k $$target || status=1; \
 	done; \
 	exit $$status
 

@@ -142,7 +142,7 @@ Own checks
      - part of every level's GDS stage
      - a DEF with a placed master that has no layout is refused, as intended
 
-The flat timing summary is identical, line for line, to that of the working build. ``make signoff`` runs the own checks without ``-k``, so the flat timing miss stopped it before the idle power check and the GDS case.
+The flat timing summary is identical, line for line, to that of the working build. ``make signoff`` runs the own checks without ``-k``, so the flat timing miss stopped it before the idle power check and the GDS case. After the release, ``make signoff`` runs them with ``-k``, so that a miss no longer hides the checks after it.
 
 Open items
 ----------
