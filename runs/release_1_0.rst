@@ -149,7 +149,7 @@ Open items
 
 ``signoff/pending`` holds two rows, both the project's own, so no sign-off check is open:
 
-- ``flat_insertion``: 395.3 ps of core clock insertion at SS at lane 3's reset register in the top (``part_rst_n[3]``), against 350 ps (DR-10), with 62.9 ps of skew. The top's trunk takes 156 to 185 ps from the ``clk`` pin to the partition pins, and the partitions 193 to 219 ps behind them. Three attempts have not closed it (lane sink clusters of 24 within 40 um, crossbar clusters of 40 within 80 um, and a hand-built two-stage trunk, which would leave about 360 ps). Timing reports of the final partition databases at SS show where the partitions' share goes. The lane's core clock passes its gate and four buffer levels of 33 to 47 ps each (199.6 ps to a register), and the crossbar's its gate and five levels (237.0 ps), whose upper three branch only two to four ways. Closing it needs flatter partition trees, and with them a rebuild of both partitions.
+- ``flat_insertion``: 395.3 ps of core clock insertion at SS at lane 3's reset register in the top (``part_rst_n[3]``), against 350 ps (DR-10), with 62.9 ps of skew. The top's trunk takes 156 to 185 ps from the ``clk`` pin to the partition pins, and the partitions 193 to 219 ps behind them. Three attempts have not closed it (lane sink clusters of 24 within 40 um, crossbar clusters of 40 within 80 um, and a hand-built two-stage trunk, which would leave about 360 ps). Timing reports of the final partition databases at SS show where the partitions' share goes. The lane's core clock passes its gate and four buffer levels of 33 to 47 ps each (199.6 ps to a register), and the crossbar's its gate and five levels (237.0 ps), whose upper three branch only two to four ways. A probe of the tree builder's settings on the placed partitions (not committed), with estimated parasitics, cut the latest arrival from 226.0 to 218.6 ps in the lane (BUFx16f trunk buffers) and from 241.1 to 213.1 ps in the crossbar (clusters of 40 within 80 um with BUFx16f). Without level balancing, or with trunk buffers every 150 um, nothing changed or it got worse. The builder's settings alone therefore do not close it. Closing it needs flatter partition trees, and with them a rebuild of both partitions.
 - ``limit_sram_power``: the lane's locked limits add 2 mW to each SRAM on top of the 6.19 mW that its view gives at the workload, while the requirements count 2 mW per SRAM in the static IR budget. The drop is therefore judged with about four times the stated SRAM current, and still passes (lane 0.46%). This is a possible misstatement in the limits.
 
 Not done or not answered:
