@@ -127,6 +127,17 @@ hold-buffers: $(FINAL_VIEWS)
 	  --counts tests/cases/hold_buffers_placed.json >/dev/null 2>&1; then \
 	  echo "hold_buffers.py passed a placed lane with no hold buffer"; exit 1; fi
 
+# Core clock insertion of each partition's builder tree against a tree of
+# fixed depth built by query, both on the placed database (a report).
+.PHONY: tree-probe
+tree-probe: $(foreach part,otl_lane otl_xbar,$(BUILD)/$(part)/3_place.odb)
+	rm -f $(foreach part,otl_lane otl_xbar,$(BUILD)/$(part)/reports/tree_probe_*.rpt)
+	jobs=""; for part in otl_lane otl_xbar; do for tree in builder fixed; do \
+	  LEVEL=$$part TREE=$$tree $(OPENROAD) -no_init -no_splash -exit -threads 2 \
+	    flow/tree_probe.tcl > $(BUILD)/$$part/tree_probe_$$tree.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; for job in $$jobs; do wait $$job; done
+	for part in otl_lane otl_xbar; do head -11 $(BUILD)/$$part/reports/tree_probe_*.rpt; done
+
 idle-power: $(FINAL_VIEWS)
 	$(PYTHON) tests/power/run.py --stage synth --fault tests/cases/power_gates_open.json
 	$(PYTHON) tests/power/run.py

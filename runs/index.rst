@@ -216,3 +216,23 @@ Every run at 4 threads (the top's stages at 8 from the top closing run), SS corn
      - 0
      - 2,554
      - ``release_1_0.rst``
+   * - partition clock tree probe, fixed-depth tree on the release placement
+     - ``otl_lane``
+     - clock tree only, placement parasitics, latest register at 195.7 ps (builder 207.7)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``clock_tree_probe.rst``
+   * - partition clock tree probe, fixed-depth tree on the release placement
+     - ``otl_xbar``
+     - clock tree only, placement parasitics, latest register at 223.3 ps (builder 240.7)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``clock_tree_probe.rst``

@@ -41,7 +41,7 @@ Every figure comes from the release run at commit f9830bc (`runs/release_1_0.rst
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
-- **Core insertion (DR-10).** Flat timing reads 395.3 ps against 350 ps, at lane 3's reset register, now beside its pin under the crossbar; the top's other registers reach 387.6 ps. The channel-row build's tree came about 10 ps later than the closing build's (380.2 ps). The top's trunk takes 156 to 185 ps to the partition pins and the partitions 193 to 219 ps behind them. Three attempts have not closed it, and a hand-built trunk would leave about 360 ps. Inside the partitions the core clock passes its gate and four buffer levels in the lane and five in the crossbar, whose upper levels branch only two to four ways, so closing it needs flatter partition trees and a rebuild of both partitions (`flat_insertion`).
+- **Core insertion (DR-10).** Flat timing reads 395.3 ps against 350 ps, at lane 3's reset register, now beside its pin under the crossbar; the top's other registers reach 387.6 ps. The top's trunk takes 156 to 185 ps to the partition pins and the partitions 193 to 219 ps behind them. Four attempts have not closed it. The last replaced each partition's tree below its core clock gate with one of fixed depth (a root, mids and leaves), which cut the latest register by 12.0 ps in the lane and 17.4 ps in the crossbar on the placed databases (`make tree-probe`, `runs/clock_tree_probe.rst`). With the hand-built trunk of an earlier attempt, the estimate is about 350 ps with no margin, so a margin needs the partition clock pins or gates moved, which changes the floorplan (`flat_insertion`).
 - **SRAM power in the lane limits.** The locked limits add 2 mW to each SRAM on top of its view's own power, where the requirements count 2 mW per SRAM. IR passes either way (`limit_sram_power`, a possible misstatement in the limits).
 - **Partition views.** The partitions' Liberty views omit the 5% derates, so the top's timing through them reads up to 43.2 ps more setup slack than flat timing (157.4 ps on `rx_rst_nN`, whose paths the SDC bounds by a maximum delay alone). Flat timing, which is clean, is the reference (doc/integration.rst, Partition views).
 - **Mutants of the partition draws.** Each partition's own sign-off draws its own mutants and passes its bars, but three survivors in each have neither a test nor a written reason yet (`runs/release_1_0.rst`, Open items).
@@ -70,6 +70,7 @@ The project needs the `signoff` command installed on the machine (the project's 
     make signoff               # every level rebuilt to GDS and judged by signoff, then the own checks
     make own-checks            # four-state reset, scan shift, SLVT share, channel widths, flat timing, idle power
     make hold-buffers          # hold buffers of each level by endpoint class
+    make tree-probe            # partition core clock insertion, builder's tree against a fixed-depth tree
     make layout-pictures       # runs/LEVEL_layout.png from each GDS
     make -j2 handoff           # views for chip integration in build/handoff/LEVEL/
     make pin-orders            # doc/pins/LEVEL.csv from each final DEF
