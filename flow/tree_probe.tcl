@@ -5,13 +5,7 @@ set level $::env(LEVEL)
 set tree $::env(TREE)
 set out_dir build/$level
 
-read_db $out_dir/3_place.odb
-read_kit_libraries {SS}
-read_sdc flow/sdc/${level}_func.sdc
-set_kit_layer_rc
-set_dont_use $dont_use_cells
-set max_layer [dict get $max_routing_layer $level]
-set_routing_layers -signal $min_routing_layer-$max_layer -clock $min_clock_layer-$max_layer
+open_built_stage $level 3_place {SS}
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
@@ -45,7 +39,6 @@ if {$tree eq "fixed"} {
 }
 
 # REPORT
-set ::clock_tree_built 1
 read_sdc flow/sdc/${level}_func.sdc
 set_propagated_clock [all_clocks]
 detailed_placement
