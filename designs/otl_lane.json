@@ -65,6 +65,7 @@
       "+test=idle_enable",
       "+test=lane_los",
       "+test=fas_llm",
+      "+test=relock",
       "+test=mgmt"
     ],
     "instance": "dut.u_lane0"

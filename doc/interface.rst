@@ -129,7 +129,7 @@ Receive lanes
 
 A word is taken on the rising edge of ``rx_clkN`` when ``rx_validN`` is high. Bit 39 of ``rx_dataN`` was received first. Each physical lane carries five logical lanes, bit-interleaved, so bits 39 - s, 34 - s, ..., 4 - s of every word belong to one logical lane, called stream s (s = 0 to 4). Which logical lane is on which stream, and which physical lane, is free. The design identifies each logical lane by its lane marker, and accepts any order. Stream index i = 5N + s numbers the 20 streams in the status registers.
 
-``rx_validN`` may be low in any cycle, at any rate that keeps the average at or below one word per cycle of a 699 MHz clock. ``rx_validN`` and ``rx_dataN`` are ignored while lane N's receive side or the core is in reset. The lane takes words again no later than the 16th ``rx_clkN`` cycle after both its receive reset and the core reset have ended, because the clock-crossing FIFO releases its pointers only after both sides have seen each other leave reset.
+``rx_validN`` may be low in any cycle, at any rate that keeps the average at or below one word per cycle of a 699 MHz clock. ``rx_validN`` and ``rx_dataN`` are ignored while lane N's receive side or the core is in reset, and ``rx_clkN`` may stop while ``rx_rst_nN`` is low. The lane takes words again no later than the 16th ``rx_clkN`` cycle after both its receive reset and the core reset have ended, because the clock-crossing FIFO releases its pointers only after both sides have seen each other leave reset.
 
 Framing of each logical lane
 ----------------------------

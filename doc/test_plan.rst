@@ -1,7 +1,7 @@
 Test plan
 =========
 
-The top-level testbench ``otlrx_tb`` drives ``otlrx`` only at its ports and is written from the interface specification and the deskew note. It builds an OTU4 stream of its own (FAS, MFAS counting frames, the rest from a seeded generator), distributes it over 20 logical lanes as ITU-T G.709 Annex C describes, delays each logical lane by its own number of bits, and bit-interleaves five lanes onto each physical lane in a random order. Every lane clock runs at the locked 1.4306 ns with its own phase and an offset of up to 10 ppm. The core clock takes ``+period_ns``. The bit offset of stream i is (i + b) mod 8, with b from 0 to 7 in the order of the runs below (``lane_ids`` uses 0 like ``workload``, both ``los_sweep`` runs use 7, and ``idle_timing`` sends no words), so the aligning runs together put every stream at each of the eight offsets.
+The top-level testbench ``otlrx_tb`` drives ``otlrx`` only at its ports and is written from the interface specification and the deskew note. It builds an OTU4 stream of its own (FAS, MFAS counting frames, the rest from a seeded generator), distributes it over 20 logical lanes as ITU-T G.709 Annex C describes, delays each logical lane by its own number of bits, and bit-interleaves five lanes onto each physical lane in a random order. Every lane clock runs at the locked 1.4306 ns with its own phase and an offset of up to 10 ppm. The core clock takes ``+period_ns``. The bit offset of stream i is (i + b) mod 8, with b from 0 to 7 in the order of the runs below (``lane_ids`` and ``relock`` use 0 like ``workload``, both ``los_sweep`` runs use 7, and ``idle_timing`` sends no words), so the aligning runs together put every stream at each of the eight offsets.
 
 Each run is one ``+test=`` value, except ``los_sweep``, whose offsets are split over two runs by ``+sweep_from`` and ``+sweep_to``. A run prints ``BENCH PASS`` as its last line or stops at the first ``BENCH FAIL``, and a watchdog ends it after a simulated time set for each run.
 
@@ -65,6 +65,10 @@ Runs
      - 200 ns of skew. Three physical lanes carry five consecutive IDs each, with one ID left out between them, so they can be disturbed in turn. ``rx_losN`` of one of them is raised for 8 ``rx_clkN`` cycles, placed so that the first ``rx_clkN`` edge that samples it falls d core cycles after the first word of a row, with d from 4 to 29, one value per realignment.
      - Rows start every 25 or 26 cycles, so the loss reaches the controller in every cycle of a row. Every burst ends on a whole row of 20 words. Each pulse counts one ``LOS_EVENTS``, five ``OOF_EVENTS`` and one ``LOSS_OF_ALIGNMENT``, and is followed by a clean realignment.
      - DR-4; deskew note (``rx_losN`` swept over a row)
+   * - ``relock``
+     - 400 ns of skew, with lane 19 - i on stream i, so physical lane 0 carries lanes 19 to 15 and lane 19 is on stream 0. A reset of lane 0 in which ``rx_clk0`` stops for 200 ns from its fourth cycle, while an FAS of the lane is due. Later ``rx_los0`` for 8 ``rx_clk0`` cycles in frame 7 of the 20-frame group.
+     - No FAS error and no LLM mismatch from the reset. Each event counts five ``OOF_EVENTS`` and one ``LOSS_OF_ALIGNMENT`` and is followed by a clean realignment. After the loss of signal, lane 19 finds its FAS last and completes the permutation 20 frames later. Its P from before the loss would be available at R = 0 and the new P of every stream is not, and the first ``out_sof`` must follow its confirming marker within 2,200 cycles.
+     - resets; deskew note (back in frame at the FAS word)
    * - ``idle_timing``
      - No words on any lane, so no stream comes in frame and no row is in flight. ``CONTROL.ENABLE`` cleared and set again by two writes with reads of registers 0 onwards between them, so that it reads 0 for 2, 19, 36, 37, 38, 39 and 206 cycles, each pulse followed by 30 reads of ``STATUS`` with ``mgmt_out_ready`` high. Then ``LOF_TIME`` of 131,200 cycles, above 2^17, and all four ``rx_losN`` high.
      - Every ``CONTROL`` and ``STATUS`` word against the cycle it was formed in, taken from the cycles in which the responses leave. ``STATUS.IDLE`` from the cycle after ``ENABLE`` reads 0 to the later of 53 cycles after that and 16 cycles after ``ENABLE`` reads 1 again, and the reads must reach past its fall. ``LOF`` clear 500 cycles before ``LOF_TIME`` has passed since the last pulse and set on every stream 500 cycles after.
@@ -169,7 +173,35 @@ Two more show only on one stream and in one case:
 - The ID check of ``avail`` in one writer. Without it, the stream whose ID change or return to frame completes a permutation offers ``avail`` from its old P until its FAS word sets the new one, and the first flag sample of the search takes it. ``lane_ids`` builds this case on two of the 20 streams, where the port then realigns several frames late, past the 2,200-cycle limit. A turn for each stream would take about 40 frames more per stream, which the run time does not allow.
 - The load of the ID that P was counted from, moved early in one writer. It opens the same gap for two or three cycles, which at line rate fall between the first flag sample of the search and the next. The search could take them only if an ``rx_validN`` gap held back the last byte of the FAS word on the stream that completes a permutation.
 
-Each partition's own sign-off draws its own mutants. Their survivors in the release run have neither a test nor a written reason yet:
+Each partition's own sign-off draws mutants inside that partition alone and runs the top's bench with the partition as the instance under test (``u_lane0`` for the lane). Both partitions run ``workload``, ``rx_reset``, ``idle_los``, ``idle_enable``, ``lane_los``, ``fas_llm``, ``relock`` and ``mgmt``. ``relock`` runs in the partition benches only, because the top's bench already has the twelve runs that the sign-off command allows, and its cases on lane 0 add little to the top's draw, which is spread over four lanes.
 
-- ``otl_lane``: ``difference_valid`` held at 1 in a writer, the FIFO's ``hold`` held at 0 in ``rd_live``, and bit 3 of the increment of ``word_gap`` inverted.
-- ``otl_xbar``: ``lane_map_q[25]`` held at 1, and ``row_start_q`` inverted as the load condition of ``rotation_q`` and of ``lane_map_q``.
+Of the other runs of the top, only ``los_sweep`` catches a survivor of the release run, ``lane_map_q[25]`` held at 1 in the crossbar, and only because its lane order happens to put lane 5 on an even stream. Even one half of the sweep would bring the crossbar's runs to about the 40 s that the sign-off command advises, so we wrote ``relock`` instead. Its descending order puts lane 5 on stream 14, and its two cases on lane 0 catch both survivors of the lane that the ports can show:
+
+- ``difference_valid`` held at 1 in the writer of stream 0 lets the stream offer the P it held before a loss of frame until its FAS word is written. After the loss of signal in ``relock`` that P is available at R = 0 and no other is, so the port aligns at least one frame late, 4,081 cycles after the completing marker against the limit of 2,200.
+- The FIFO's ``hold`` held at 0 in ``rd_live`` lets the core side pop FIFO entry 0 in every cycle between the start of the reset handshake and its answer, unless the write pointer stands at 0. With ``rx_clk0`` stopped that lasts 200 ns, and the aligners take the repeated word in frame, so it either leaves the port or fails the FAS that is due. The case therefore catches it for 15 of the 16 values that the write pointer can hold when the clock stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Release run, all and control
+     - With ``relock``, all and control
+     - Runs
+     - Simulation
+   * - ``otl_lane``
+     - 28 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 8
+     - 20.5 s
+   * - ``otl_xbar``
+     - 29 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+     - 8
+     - 17.8 s
+
+The figures with ``relock`` come from ``signoff run signoff/otl_lane.toml --only lock,design,bench,coverage,mutants -j 4`` and the same command for ``otl_xbar``, where every run passed and both partitions kept 100% of lines and branches. A second run of each with ``--only lock,design,bench,mutants,gatesim -j 3`` gave the same mutant figures and passed every run on the release build's final netlists as well. The simulation time is the sign-off command's own sum over the runs, on a lightly loaded machine. ``relock`` simulates 160 us in about 3.4 s.
+
+Three survivors change nothing that the ports can show:
+
+- In the lane, bit 3 of ``word_gap`` inverted in its increment. The counter then visits 0 to 63 in another order (9, 2, 11, 4 and so on), but it still starts from 0 after every word and every reset and reaches 64 on the 64th cycle without a word, so a starved lane leaves frame in the same cycle. The sign-off command's proof of equivalence does not settle it.
+- In the crossbar, ``row_start_q`` inverted as the load condition of ``rotation_q``, and the same for ``lane_map_q``. Each register then loads in every cycle except the one after a row start. The top changes the row tag only together with ``row_start``, and the lane map only while hunting with no row in flight, so the register takes the row's value one cycle later than designed and still one cycle before the first slice's select register samples it. Only a lane map or row tag that changes during a row would show the change. The top never sends one, but the partition's proof takes any inputs.

@@ -496,6 +496,8 @@ The mutant check on the twelve runs, in the CI group ``signoff run signoff/otlrx
 
 The check passes both bars. The seven survivors of both draws, and why no run catches them, are listed under Mutants the bench does not catch in the test plan. With ten runs the check caught 22 of 30 and 15 of 20.
 
+Each partition's sign-off draws its own mutants inside the partition. With the ``relock`` run added to the partition benches, the lane catches 30 of 30 and 19 of 20, and the crossbar 30 of 30 and 18 of 20 (``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,gatesim``). The release run caught 28 of 30 and 29 of 30. The three survivors left change nothing at the ports, and the test plan gives the reason for each.
+
 Coverage
 --------
 

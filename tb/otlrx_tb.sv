@@ -277,7 +277,8 @@ module otlrx_tb;
   // Logical lane order and skew. Grouped puts five consecutive lane IDs on each physical lane,
   // so that a disturbed physical lane sees all its FAS blocks within five frames. Spaced does the
   // same for three lanes, which can then be disturbed one after the other every 26 to 28 frames.
-  function automatic void choose_lanes(input bit grouped, input bit spaced, input real skew_ns);
+  // Descending puts lane 19 - i on stream i.
+  function automatic void choose_lanes(input bit grouped, input bit spaced, input bit descending, input real skew_ns);
     int order [LOGICAL_LANES];
     int group [PHY_LANES];
     int base;
@@ -318,6 +319,9 @@ module otlrx_tb;
           order[STREAMS_PER_PHY * phy + s] = ids[s];
       end
     end
+    if (descending)
+      for (int i = 0; i < LOGICAL_LANES; i++)
+        order[i] = LOGICAL_LANES - 1 - i;
     for (int i = 0; i < LOGICAL_LANES; i++) begin
       stream_lane[i] = order[i];
       lane_stream[order[i]] = i;
@@ -379,21 +383,32 @@ module otlrx_tb;
   endfunction
 
   real rx_next_rise [PHY_LANES] = '{default: 0.0};   // time of the next rising rx_clkN edge
+  int  rx_withheld [PHY_LANES] = '{default: 0};      // rising rx_clkN edges still to leave out
 
   for (genvar phy = 0; phy < PHY_LANES; phy++) begin : g_line
     initial begin : clock
-      real edge_time;
+      real         edge_time;
+      logic [39:0] lost_data;
+      logic        lost_valid;
       wait (settings_ready);
       edge_time = rx_phase[phy];
       rx_next_rise[phy] = edge_time;
       forever begin
         if (edge_time > $realtime)
           #(edge_time - $realtime);
-        // Updated ahead of the edge, so that a process woken by the edge reads the following one
-        if (!rx_clk[phy])
-          rx_next_rise[phy] = edge_time + rx_period[phy];
-        rx_clk[phy] = ~rx_clk[phy];
-        edge_time = edge_time + rx_period[phy] / 2.0;
+        if (!rx_clk[phy] && rx_withheld[phy] > 0) begin
+          // The clock stays low, but the line moves on by one word, so the skew stays the same
+          rx_withheld[phy]--;
+          line_step(phy, lost_data, lost_valid);
+          edge_time = edge_time + rx_period[phy];
+          rx_next_rise[phy] = edge_time;
+        end else begin
+          // Updated ahead of the edge, so that a process woken by the edge reads the following one
+          if (!rx_clk[phy])
+            rx_next_rise[phy] = edge_time + rx_period[phy];
+          rx_clk[phy] = ~rx_clk[phy];
+          edge_time = edge_time + rx_period[phy] / 2.0;
+        end
       end
     end
 
@@ -989,6 +1004,13 @@ module otlrx_tb;
     out_mode = OUT_STEADY;
   endtask
 
+  task automatic settle_after_power_up();
+    wait_realigned("after power-up", 80.0);
+    wait_frames(2);
+    check_running(32'h0);
+    check_counters();
+  endtask
+
   // A stream needs its FAS twice, 20 frames apart, so nothing can leave for 19 frames after a restart.
   task automatic quiet_for_realignment();
     longint frame;
@@ -1036,13 +1058,14 @@ module otlrx_tb;
 
   bit  grouped_lanes = 1'b0;
   bit  spaced_lanes = 1'b0;
+  bit  descending_lanes = 1'b0;
   int  sweep_from = 4;
   int  sweep_to = 29;
   real skew_ns = 400.0;
   int  gap_cycles = 40;
 
   task automatic start_run();
-    choose_lanes(grouped_lanes, spaced_lanes, skew_ns);
+    choose_lanes(grouped_lanes, spaced_lanes, descending_lanes, skew_ns);
     start_source();
     for (int phy = 0; phy < PHY_LANES; phy++)
       gap_period[phy] = gap_cycles;
@@ -1070,10 +1093,7 @@ module otlrx_tb;
     frames = 32;
     check_reset_values();
     mgmt_wait("reset values");
-    wait_realigned("after power-up", 80.0);
-    wait_frames(2);
-    check_running(32'h0);
-    check_counters();
+    settle_after_power_up();
 
     // One marker of 240 or more on every lane keeps the port running. Below lane 16 its value
     // mod 20 is the lane's own ID.
@@ -1149,10 +1169,7 @@ module otlrx_tb;
     int     distance;
     int     best;
     longint frame;
-    wait_realigned("after power-up", 80.0);
-    wait_frames(2);
-    check_running(32'h0);
-    check_counters();
+    settle_after_power_up();
 
     best = LOGICAL_LANES + 1;
     for (int candidate = 0; candidate < PHY_LANES; candidate++) begin
@@ -1391,10 +1408,7 @@ module otlrx_tb;
     int lead;
     longint start;
     write_register(REG_LOF_TIME, 32'd1000);
-    wait_realigned("after power-up", 80.0);
-    wait_frames(2);
-    check_running(32'h0);
-    check_counters();
+    settle_after_power_up();
 
     kept = random_below(6, PHY_LANES);
     roles = '{(kept + 1) % 4, (kept + 2) % 4, (kept + 3) % 4};
@@ -1648,10 +1662,7 @@ module otlrx_tb;
     logic [31:0] ids [PHY_LANES];
     logic [31:0] values [$];
     logic [PHY_LANES-1:0] avoid;
-    wait_realigned("after power-up", 80.0);
-    wait_frames(2);
-    check_running(32'h0);
-    check_counters();
+    settle_after_power_up();
 
     pick = random_below(6, LOGICAL_LANES);
     first = -1;
@@ -1758,10 +1769,7 @@ module otlrx_tb;
     int     turned_id;
     real    marker_time;
     real    cycles;
-    wait_realigned("after power-up", 80.0);
-    wait_frames(2);
-    check_running(32'h0);
-    check_counters();
+    settle_after_power_up();
 
     // The first turn ends on a lane with ID 1 to 9, the second on the lane ten IDs on
     start = source_frame_max() + 2;
@@ -1830,10 +1838,7 @@ module otlrx_tb;
     real    target;
     real    rise;
     bit     placed;
-    wait_realigned("after power-up", 80.0);
-    wait_frames(2);
-    check_running(32'h0);
-    check_counters();
+    settle_after_power_up();
 
     offset = sweep_from;
     while (offset <= sweep_to) begin
@@ -1874,6 +1879,99 @@ module otlrx_tb;
       wait_realigned($sformatf("after rx_los%0d at offset %0d", phy, offset), 40.0);
       offset++;
     end
+    wait_frames(2);
+    check_running(32'h0);
+    check_counters();
+  endtask
+
+  // Physical lane 0 leaves frame twice while the port runs, and each time its streams must come
+  // back with nothing left over from before. The lane order is descending, so lane 0 carries
+  // lanes 19 to 15 and stream 0 carries lane 19.
+  //
+  // First rx_clk0 stops for 200 ns, 4 cycles into a lane reset, while an FAS of the lane is due.
+  // The FIFO cannot finish its reset handshake without the clock, and no word may reach the
+  // aligners before it has, so that FAS is never checked and no FAS error or LLM mismatch is
+  // counted.
+  //
+  // Then a loss of signal in frame 7 of the 20-frame group. Lane 19 finds its FAS last, in frame
+  // 19, and completes the permutation when it confirms 20 frames later. Its P from before the
+  // loss (frame 7, below 1,020 words) would be available at R = 0, while the P of all 20 streams
+  // (frame 19, above 1,020 words) is not, so a search that took the old P would align one frame
+  // or more late. The first out_sof must follow that marker within REALIGN_CYCLES.
+  localparam int STOP_LEAD_BYTES = 32;     // lane bytes between the reset and the FAS
+  localparam int STOP_CYCLES     = 140;    // rx_clk0 cycles withheld, 200 ns
+  localparam int LOSS_FRAME      = 7;
+
+  task automatic run_relock();
+    int     lane;
+    int     last;
+    longint frame;
+    longint index;
+    real    marker_time;
+    real    cycles;
+    settle_after_power_up();
+
+    // Lane reset ahead of the next FAS on lane 0
+    frame = -1;
+    for (int s = 0; s < STREAMS_PER_PHY; s++)
+      if (frame < 0 || next_fas_frame(stream_lane[s], lane_frame(stream_lane[s]) + 1) < frame) begin
+        lane = stream_lane[s];
+        frame = next_fas_frame(lane, lane_frame(lane) + 1);
+      end
+    index = (frame - first_frame) * LANE_SHARE_BYTES - STOP_LEAD_BYTES;
+    while (next_byte[lane] < index - 64)
+      wait_cycles(16);
+    out_mode = OUT_FREE;
+    while (next_byte[lane] < index)
+      wait_rx_edge(0);
+    note($sformatf("rx_rst_n0 with rx_clk0 stopped, %0d bytes ahead of the FAS of lane %0d in frame %0d", STOP_LEAD_BYTES, lane, frame));
+    rx_rst_n[0] <= 1'b0;
+    repeat (4)
+      wait_rx_edge(0);
+    rx_withheld[0] = STOP_CYCLES;
+    wait (rx_withheld[0] == 0);
+    repeat (4)
+      wait_rx_edge(0);
+    rx_rst_n[0] <= 1'b1;
+    expect_phy_oof(0);
+    expect_events(REG_LOSS_OF_ALIGNMENT, 1);
+    wait_cycles(200);
+    out_mode = OUT_QUIET;
+    check_counters();
+    quiet_for_realignment();
+    wait_realigned("after the lane reset", 40.0);
+    wait_frames(2);
+    check_running(32'h0);
+    check_counters();
+
+    // Loss of signal on lane 0 in frame LOSS_FRAME of the group
+    frame = lane_frame(stream_lane[0]) + 1;
+    frame += (LOSS_FRAME - int'(frame % LOGICAL_LANES) + LOGICAL_LANES) % LOGICAL_LANES;
+    last = stream_lane[0];
+    for (int s = 1; s < STREAMS_PER_PHY; s++)
+      if (next_fas_frame(stream_lane[s], frame) > next_fas_frame(last, frame))
+        last = stream_lane[s];
+    while (lane_frame(stream_lane[0]) < frame)
+      wait_cycles(16);
+    wait_cycles(200);
+    out_mode = OUT_FREE;
+    note($sformatf("rx_los0 in frame %0d, lane %0d completes the permutation", frame, last));
+    set_los(0, 1'b1, LINE_DATA);
+    repeat (8)
+      wait_rx_edge(0);
+    set_los(0, 1'b0, LINE_DATA);
+    expect_phy_oof(0);
+    expect_events(REG_LOSS_OF_ALIGNMENT, 1);
+    wait_cycles(200);
+    out_mode = OUT_QUIET;
+    check_counters();
+    wait_marker_sent(last, next_fas_frame(last, frame) + LOGICAL_LANES);
+    marker_time = last_marker[last];
+    wait_realigned("after the loss of signal", 8.0);
+    cycles = (sof_time - marker_time) / clk_period;
+    note($sformatf("first out_sof %0.0f cycles after the marker of lane %0d completed the permutation", cycles, last));
+    if (cycles > REALIGN_CYCLES)
+      fail($sformatf("first out_sof %0.0f cycles after the marker that completed the permutation, limit %0d", cycles, REALIGN_CYCLES));
     wait_frames(2);
     check_running(32'h0);
     check_counters();
@@ -2285,6 +2383,11 @@ module otlrx_tb;
         watchdog_us = 300.0;
         skew_ns = 400.0;
       end
+      "relock": begin
+        watchdog_us = 220.0;
+        skew_ns = 400.0;
+        descending_lanes = 1'b1;
+      end
       "idle_timing": begin
         watchdog_us = 140.0;
         line_mode = '{default: LINE_OFF};
@@ -2307,6 +2410,7 @@ module otlrx_tb;
       "llm_exchange": run_llm_exchange();
       "los_sweep":   run_los_sweep();
       "lane_ids":    run_lane_ids();
+      "relock":      run_relock();
       "idle_timing": run_idle_timing();
       default:       run_mgmt();
     endcase

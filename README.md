@@ -26,9 +26,9 @@ Every figure comes from the release run at commit f9830bc (`runs/release_1_0.rst
 | Core insertion (DR-10) | at most 350 ps at SS | 395.3 ps (missed; 380.2 ps on the closing build) | `python3 tests/flat/run.py` |
 | Partition budgets, all four lane placements | every port within budget | every port; the top's largest `rst_n` share is 182.2 ps of 200 ps at `u_lane3`; scan ports are static in func mode and timed in shift only | `python3 tests/flat/run.py` |
 | Idle standard-cell power at TT | at most 15% of full load | 14.86% with all `rx_losN` high, 14.47% disabled (51.3 mW full load) | `python3 tests/power/run.py` |
-| Testbench, twelve runs on the RTL | every run passes | all pass | `signoff run signoff/otlrx.toml --only bench` |
+| Testbench, twelve runs on the RTL (the partition benches add `relock`) | every run passes | all pass | `signoff run signoff/LEVEL.toml --only bench` |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.71% of branches | `make ci-bench` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 (26 of 30 in `make ci-bench`, where one proof of equivalence does not settle) | `make signoff-otlrx`, `make ci-bench` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | top 27 of 30, 17 of 20 (26 of 30 in `make ci-bench`, where one proof of equivalence does not settle); lane 30 of 30, 19 of 20 and crossbar 30 of 30, 18 of 20 with `relock` | `make signoff-otlrx`, `make ci-bench`, `signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,gatesim` |
 | Control outputs known after reset, four-state | no X or Z | none in 1,200 cycles, from power-up with all `rx_losN` high | `make xcheck` |
 | Latency, buffer read to first output word | at most 6 cycles | 6 cycles at `SLICE_WIDTH` 32 (RTL assertion in `otlrx`) | every bench run |
 | Die outline | about twice as wide as tall, at most 55,461 um2 | 329.184 x 168.480 um (1.95:1, 55,460.9 um2) | `make floorplan-otlrx` |
@@ -44,7 +44,6 @@ Every miss stands in `signoff/pending` with its figure and cause:
 - **Core insertion (DR-10).** Flat timing reads 395.3 ps against 350 ps, at lane 3's reset register, now beside its pin under the crossbar; the top's other registers reach 387.6 ps. The top's trunk takes 156 to 185 ps to the partition pins and the partitions 193 to 219 ps behind them. Four attempts have not closed it. The last replaced each partition's tree below its core clock gate with one of fixed depth (a root, mids and leaves), which cut the latest register by 12.0 ps in the lane and 17.4 ps in the crossbar on the placed databases (`make tree-probe`, `runs/clock_tree_probe.rst`). With the hand-built trunk of an earlier attempt, the estimate is about 350 ps with no margin, so a margin needs the partition clock pins or gates moved, which changes the floorplan (`flat_insertion`).
 - **SRAM power in the lane limits.** The locked limits add 2 mW to each SRAM on top of its view's own power, where the requirements count 2 mW per SRAM. IR passes either way (`limit_sram_power`, a possible misstatement in the limits).
 - **Partition views.** The partitions' Liberty views omit the 5% derates, so the top's timing through them reads up to 43.2 ps more setup slack than flat timing (157.4 ps on `rx_rst_nN`, whose paths the SDC bounds by a maximum delay alone). Flat timing, which is clean, is the reference (doc/integration.rst, Partition views).
-- **Mutants of the partition draws.** Each partition's own sign-off draws its own mutants and passes its bars, but three survivors in each have neither a test nor a written reason yet (`runs/release_1_0.rst`, Open items).
 
 ## Documents
 
