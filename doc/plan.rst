@@ -376,7 +376,7 @@ Clocking
 
 The five clocks are asynchronous to each other. Setup is met at SS (0.63 V, 100 C), and hold at SS and at FF. The SRAM Liberty has a single typical table, so every figure on an SRAM path at SS or FF is an estimate. Every crossing goes through ``otl_sync`` or the lane FIFO and is bounded by one core period.
 
-Core skew is held within 100 ps across the hierarchy and core insertion delay within 350 ps at SS. The ``clk`` pin near the middle of the north edge reaches the far lane corners in about 315 um. The tree balances the gated and the ungated branches, and the insertion delay is published in the integration notes, because the port budgets of the output and management streams count from the clock at the registers. The release run measured 62.9 ps of skew and 395.3 ps of insertion at SS, so the insertion limit is missed: the top's trunk takes 156 to 185 ps to the partition pins and each partition 193 to 219 ps behind its pin (``runs/release_1_0.rst``). A tree of fixed depth below each partition's gate, built by query, would save 12 to 17 ps on the placed databases (``runs/clock_tree_probe.rst``). That is not enough on its own, and with a hand-built trunk it reaches about 350 ps with no margin, so we keep the builder's tree.
+Core skew is held within 100 ps across the hierarchy and core insertion delay within 350 ps at SS. The ``clk`` pin near the middle of the north edge reaches the far lane corners in about 315 um. The tree balances the gated and the ungated branches, and the insertion delay is published in the integration notes, because the port budgets of the output and management streams count from the clock at the registers. The release run measured 62.9 ps of skew and 395.3 ps of insertion at SS, so the insertion limit is missed: the top's trunk takes 156 to 185 ps to the partition pins and each partition 193 to 219 ps behind its pin (``runs/release_1_0.rst``). In a routed trial, a tree of fixed depth below each partition's gate, built by query, brought it to 362.9 ps (``runs/clock_tree_probe.rst``). The rest needs a top trunk that feeds the crossbar ahead of the lanes, so the flow keeps the builder's trees until both are built and signed off together.
 
 Clock gates sit at the root of each branch, each an ``otl_clock_gate``. Every gated register sees exactly one gate and no gate is nested:
 

@@ -53,15 +53,92 @@ The fixed tree saves 12.0 ps in the lane and 17.4 ps in the crossbar, with less 
 
 The wire from the ``clk`` pin to the gate takes 31 ps, the gate 29 ps, and the mid stage 77 ps, most of it on the root's 85 fF star across the crossbar. The builder's tree has the same pin wire and gate, and its five stages of 32 to 41 ps add up to more. Two other layouts were tried in scratch runs on a copy of ``flow/cts.tcl`` with the SRAM taps in place, where the builder gave 221.6 ps and 240.7 ps and the fixed tree 207.6 ps and 223.3 ps. They are not kept. A gate upsized to ICGx8DC driving the mids directly, with no root, was slower (211.2 ps in the lane, 237.8 ps in the crossbar). Leaves of 32 and mids of 8 in the crossbar gave 224.3 ps.
 
+Routed trial
+------------
+
+To measure rather than estimate, a scratch checkout ran the whole flow with the fixed tree in ``flow/cts.tcl`` of both partitions, the SRAM taps taken two levels above the register leaf (the root's output net) in place of three, and every other file as in this commit. It started from the release build's placed partitions, rebuilt the top on their new views, and ended with flat timing (``make gds-otl_lane``, ``make gds-otl_xbar``, ``make gds-otlrx``, ``python3 tests/flat/run.py``). The trial is not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Fixed partition trees
+   * - Latest lane register, lane alone (ps)
+     - 214.0
+     - 197.3
+   * - Latest crossbar register, crossbar alone (ps)
+     - 253.6
+     - 238.9
+   * - Hold buffers at the tree stage, lane and crossbar
+     - 849 and 1,153
+     - 1,384 and 1,664
+   * - Final slack of the crossbar, SS setup and FF hold (ps)
+     - +19.5 and +7.6
+     - +6.9 and -2.5
+   * - Flat core insertion at SS (ps)
+     - 395.3
+     - 362.9
+   * - Flat core skew at SS (ps)
+     - 62.9
+     - 66.1
+   * - Flat setup, func SS (ps)
+     - +19.5
+     - +28.4
+   * - Flat hold, func FF (ps)
+     - +4.5
+     - -2.5
+
+The partition figures are the flow's own reports (``6_final_latency.rpt``, ``6_final.log``), and the flat figures are from ``tests/flat/run.py``. The routed trial saved 32.4 ps at the top, about twice the estimate, and still missed 350 ps by 12.9 ps. It also missed hold by 2.5 ps at FF on one crossbar scan input (``g_group[0].u_slice.stream_q[125]/SI``), whose chain neighbour hangs on a leaf 27 ps earlier. The crossbar's ECO stage had repaired scan hold to +4.1 ps on its own parasitics with its 4 ps margin, and after the reroute and extraction that follow the repair this endpoint read -2.5 ps.
+
+The flat arrivals show why the top's registers come so late. The latest register of each partition arrived at 326.6 ps in lane 0, 349.8 ps and 362.7 ps in lanes 1 and 2, 349.2 ps in lane 3 and 358.8 ps in the crossbar, and the builder then matched the top's own registers to the latest. Lanes 0 and 3 are the farthest from the ``clk`` pin, but lane 2 came 36 ps after lane 0, because the builder balanced the partition pins on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - After the tree, placement parasitics (ps)
+     - Routed (ps)
+   * - ``u_lane0/clk``
+     - 182.3
+     - 139.5
+   * - ``u_lane1/clk``
+     - 178.6
+     - 167.8
+   * - ``u_lane2/clk``
+     - 195.1
+     - 183.5
+   * - ``u_lane3/clk``
+     - 192.0
+     - 159.5
+   * - ``u_xbar/clk``
+     - 152.6
+     - 138.1
+
+The long branch to lane 0 runs 88 um on M6, while the estimate prices every clock wire as M5, whose resistance is 63% higher. Its wire delay falls from 58.7 ps in the estimate to 27.5 ps after routing, and the delay buffers that the builder added on the near lanes to match it are then too much.
+
+Two more scratch builds
+-----------------------
+
+Two variants of the routed trial were built from its routed partitions, again not committed:
+
+- The top's tree with its clock wires priced as M6 (``set_wire_rc -clock -layer M6`` before the builder), on the same partition views. The final pins moved by at most 5 ps (lane 0 to 144.4 ps, lane 3 to 155.5 ps), the builder kept its delay buffers on lanes 1 and 2 (166.4 ps and 181.3 ps), and flat timing read 360.8 ps at a lane 2 register with 57.9 ps of skew. The builder's partition branches are therefore not set by the wire estimate alone.
+- The partitions' ECO hold margin raised from 4 ps to 8 ps. The crossbar then ended at -0.7 ps of hold at FF instead of -2.5 ps, with its SS setup down to +4.8 ps, and the lane at +4.1 ps of hold and +10.5 ps of setup (the flow's own final reports). The margin alone does not fix the crossbar's scan hold.
+
 What it means for DR-10
 -----------------------
 
-The latest partition register sets the top's insertion, because the builder delays the top's own registers to match. A cut of 12 to 17 ps inside the partitions would move the flat figure from 395.3 ps to about 380 ps. The hand-built trunk of the top closing run (``top_closure.rst``) was estimated to leave about 360 ps on its own, and the two together about 350 ps. These are estimates from placement parasitics, with no margin left, and each needs a rebuild of both partitions and the top before flat timing can judge them. Together with the three attempts already recorded, this is the fourth well-founded attempt that does not close the limit.
+The fixed partition trees are worth 32 ps at the top, measured, but they cost hold buffers and crossbar setup margin, and on their own they leave the design 11 to 13 ps over the limit. The next misses are at the top and in the crossbar:
 
-What is left is distance and stage count. The far lane pins lie 193 um of wire from the ``clk`` pin, and a partition needs its pin wire, its gate and at least three buffer stages at 35 to 77 ps each at SS. A design with margin under 350 ps would need the partition clock pins moved toward the ``clk`` pin, or a gate nearer the partition's centre with its pin there, and those are floorplan changes to the plan.
+- If every partition pin came at lane 0's 139.5 ps, the latest register would be the crossbar's at about 359 ps, because its own tree takes 220.7 ps behind its pin in flat timing against 187.1 ps in lane 0. The crossbar pin is 72 um of wire from the ``clk`` pin, against 193 um for lanes 0 and 3, so a trunk that feeds it from its first stage could bring it about 40 ps ahead of the lanes. That would put every partition's latest register near 330 ps, and the top's registers with them (an estimate from this trial's routed arrivals).
+- The builder does not build that trunk, and its delay buffers on the near lanes overshoot by 22 to 44 ps after routing. The trunk would have to be built by query, as the partition trees were.
+- The crossbar's scan hold after the fixed tree needs a fix at its cause (a chain order that keeps neighbours on one leaf, or a hold pass after the final extraction), since a larger margin did not close it.
+
+Together with the three attempts already recorded, this is the fourth well-founded attempt, and the first with a measured gain at the top. The flow keeps the builder's trees until the fixed partition trees, a trunk built by query and the crossbar's hold fix have been rebuilt together and signed off.
 
 Not run
 -------
 
-- No fixed tree went through timing repair, routing or sign-off. Setup, hold and the SRAM clock taps (``flow/cts.tcl``, SRAM clock pins) were not re-derived for it.
-- The flow still uses the builder's tree, so release 1.0 and its figures are unchanged.
+- No scratch build was judged by the sign-off command, and none ran the own checks other than flat timing. Power, IR and the idle ratio with the extra hold buffers are unknown.
+- The top was not rebuilt on the partitions with the 8 ps ECO margin.
+- The flow still uses the builder's trees, so release 1.0 and its figures are unchanged.

@@ -236,3 +236,13 @@ Every run at 4 threads (the top's stages at 8 from the top closing run), SS corn
      - not run
      - not run
      - ``clock_tree_probe.rst``
+   * - partition clock tree, routed trial in a scratch checkout (not committed)
+     - ``otlrx``
+     - GDS and flat timing, not judged by sign-off; flat insertion 362.9 ps
+     - +28.4 (flat, func SS)
+     - 0
+     - -2.5 (flat, func FF)
+     - not read
+     - not read
+     - not read
+     - ``clock_tree_probe.rst``
