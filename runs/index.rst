@@ -246,3 +246,13 @@ Every run at 4 threads (the top's stages at 8 from the top closing run), SS corn
      - not read
      - not read
      - ``clock_tree_probe.rst``
+   * - top trunk rewired after the builder, scratch checkout (not committed)
+     - ``otlrx``
+     - GDS and flat timing, not judged by sign-off; flat insertion 404.0 ps, skew 121.6 ps
+     - -2.0 (flat, func SS)
+     - -4.2
+     - -13.6 (flat, shift FF)
+     - not read
+     - not read
+     - not read
+     - ``clock_tree_probe.rst``

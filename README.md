@@ -41,7 +41,7 @@ Every figure comes from the release run at commit f9830bc (`runs/release_1_0.rst
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
-- **Core insertion (DR-10).** Flat timing reads 395.3 ps against 350 ps, at lane 3's reset register, now beside its pin under the crossbar; the top's other registers reach 387.6 ps. The top's trunk takes 156 to 185 ps to the partition pins and the partitions 193 to 219 ps behind them. Four attempts have not closed it. In the last, each partition's tree below its core clock gate was built by query with three fixed levels, and a routed trial of the whole design (not committed) read 362.9 ps of flat insertion, with a 2.5 ps hold miss at FF in the crossbar. There the builder's top trunk delays the near lanes 22 to 44 ps past lane 0 and feeds the crossbar no earlier than the lanes, so the next step is a trunk built by query as well (`runs/clock_tree_probe.rst`, `flat_insertion`).
+- **Core insertion (DR-10).** Flat timing reads 395.3 ps against 350 ps, at lane 3's reset register, now beside its pin under the crossbar; the top's other registers reach 387.6 ps. The top's trunk takes 156 to 185 ps to the partition pins and the partitions 193 to 219 ps behind them. Four attempts have not closed it. In the last, each partition's tree below its core clock gate was built by query with three fixed levels, and a routed trial of the whole design (not committed) read 362.9 ps of flat insertion, with a 2.5 ps hold miss at FF in the crossbar. There the builder's top trunk delays the near lanes 22 to 44 ps past lane 0 and feeds the crossbar no earlier than the lanes, so the next step is a trunk built by query as well, with its long runs held on M6 and M7 (`runs/clock_tree_probe.rst`, `flat_insertion`).
 - **SRAM power in the lane limits.** The locked limits add 2 mW to each SRAM on top of its view's own power, where the requirements count 2 mW per SRAM. IR passes either way (`limit_sram_power`, a possible misstatement in the limits).
 - **Partition views.** The partitions' Liberty views omit the 5% derates, so the top's timing through them reads up to 43.2 ps more setup slack than flat timing (157.4 ps on `rx_rst_nN`, whose paths the SDC bounds by a maximum delay alone). Flat timing, which is clean, is the reference (doc/integration.rst, Partition views).
 
