@@ -120,11 +120,11 @@ The long branch to lane 0 runs 88 um on M6, while the estimate prices every cloc
 More scratch builds
 -------------------
 
-Three variants were built from the routed trial's partitions, again not committed:
+Further builds were made from the routed trial's partitions, again not committed:
 
 - The top's tree with its clock wires priced as M6 (``set_wire_rc -clock -layer M6`` before the builder), on the same partition views. The final pins moved by at most 5 ps (lane 0 to 144.4 ps, lane 3 to 155.5 ps), the builder kept its delay buffers on lanes 1 and 2 (166.4 ps and 181.3 ps), and flat timing read 360.8 ps at a lane 2 register with 57.9 ps of skew. The builder's partition branches are therefore not set by the wire estimate alone.
 - The partitions' ECO hold margin raised from 4 ps to 8 ps, then to 12 ps. The crossbar ended at -0.7 ps and then -1.4 ps of hold at FF, and at 12 ps its SS setup fell to -11.1 ps (the flow's own final reports). At 8 ps the lane ended at +4.1 ps of hold and +10.5 ps of setup. A larger margin does not fix the crossbar's scan hold.
-- The builder's top trunk rewired after it ran. Lanes 1 and 2 were moved onto the branch nets of lanes 0 and 3, the crossbar onto the first stage, and two delay buffers were bypassed in front of the top's register tree and its deskew clock gate. At the tree stage the top's registers came 44 ps earlier on placement parasitics, but the router then took the long branches on M4 and M5 instead of M6. The lane 3 pin came at 209.1 ps instead of 159.5 ps, and flat timing read 404.0 ps of insertion, 121.6 ps of skew and -2.0 ps of setup at SS. Which layers the long branches get decides the trunk's delay more than its topology.
+- The builder's top trunk rewired after it ran. Lanes 1 and 2 were moved onto the branch nets of lanes 0 and 3, the crossbar onto the first stage, and two delay buffers were bypassed in front of the top's register tree and its deskew clock gate. At the tree stage the top's registers came 44 ps earlier on placement parasitics, but the router then took the long branches on M2 and M4 (82 um of the lane 3 branch on M2) instead of M6, although the flow holds clock nets to M4 and above. The lane 3 pin came at 209.1 ps instead of 159.5 ps, and flat timing read 404.0 ps of insertion, 121.6 ps of skew and -2.0 ps of setup at SS. The same build with the clock layers set to M6 and M7 routed those branches the same way and read 399.8 ps, so the rewired nets were not routed as clock nets, for a reason not yet found. Which layers the long branches get decides the trunk's delay more than its topology.
 
 What it means for DR-10
 -----------------------
@@ -132,7 +132,7 @@ What it means for DR-10
 The fixed partition trees are worth 32 ps at the top, measured, but they cost hold buffers and crossbar setup margin, and on their own they leave the design 11 to 13 ps over the limit. The next misses are at the top and in the crossbar:
 
 - If every partition pin came at lane 0's 139.5 ps, the latest register would be the crossbar's at about 359 ps, because its own tree takes 220.7 ps behind its pin in flat timing against 187.1 ps in lane 0. The crossbar pin is 72 um of wire from the ``clk`` pin, against 193 um for lanes 0 and 3, so a trunk that feeds it from its first stage could bring it about 40 ps ahead of the lanes. That would put every partition's latest register near 330 ps, and the top's registers with them (an estimate from this trial's routed arrivals).
-- The builder does not build that trunk, and its delay buffers on the near lanes overshoot by 22 to 44 ps after routing. The trunk would have to be built by query, as the partition trees were, and its long runs held on M6 and M7, since the rewired trial lost 50 ps on one branch when the router moved it to M4 and M5.
+- The builder does not build that trunk, and its delay buffers on the near lanes overshoot by 22 to 44 ps after routing. The trunk would have to be built by query, as the partition trees were, and its long runs held on M6 and M7, since the rewired trial lost 50 ps on one branch when the router took it on M2.
 - The crossbar's scan hold after the fixed tree needs a fix at its cause (a chain order that keeps neighbours on one leaf, or a hold pass after the final extraction), since margins of 8 and 12 ps did not close it.
 
 Together with the three attempts already recorded, this is the fourth well-founded attempt, and the first with a measured gain at the top. The flow keeps the builder's trees until the fixed partition trees, a trunk built by query and the crossbar's hold fix have been rebuilt together and signed off.

@@ -256,3 +256,13 @@ Every run at 4 threads (the top's stages at 8 from the top closing run), SS corn
      - not read
      - not read
      - ``clock_tree_probe.rst``
+   * - top trunk rewired, clock layers M6 and M7, scratch checkout (not committed)
+     - ``otlrx``
+     - GDS and flat timing, not judged by sign-off; flat insertion 399.8 ps, skew 118.0 ps
+     - +2.0 (flat, func SS)
+     - 0
+     - -8.0 (flat, shift FF)
+     - not read
+     - not read
+     - not read
+     - ``clock_tree_probe.rst``
