@@ -336,3 +336,13 @@ Every run at 4 threads (the top's stages at 8 from the top closing run), SS corn
      - 0
      - 2,560 (top's own cells)
      - ``top_trunk.rst``
+   * - clean build of 76fd878
+     - all three
+     - sign-off and own checks
+     - +18.8 (top)
+     - 0
+     - +11.1 (top)
+     - 0
+     - 0
+     - 2,560 (top's own cells)
+     - ``clean_head.rst``

@@ -6,7 +6,7 @@ douc-otlrx is the receive side of one 100G OTN port: it takes an OTU4 signal as 
 
 The four lanes sit along the south edge, the crossbar in the north-east corner next to the output pins, and the top's own logic in the north band, with a channel of repeater rows between the lanes and the crossbar (routed top, `runs/top_channel.rst`).
 
-The design is **not signed off**, because one of the project's own checks misses: core clock insertion across the hierarchy is 366.5 ps against the plan's 350 ps (DR-10), down from 395.3 ps in release 1.0. Release 1.0 is commit f9830bc. One `make signoff` from a clean checkout of that commit rebuilt every level to GDS and ended in SIGNOFF PASS at all three levels, and `signoff run signoff/LEVEL.toml --release` passed each level under the release bars (`runs/release_1_0.rst`). Since then only the top's clock trunk and the ECO stage have changed: the working build of commit ae0ced0 keeps the release partitions, rebuilt the top, and signed it off (`runs/top_trunk.rst`). Flat timing across the hierarchy is clean in both modes at SS and FF, and every partition port is within its budget in all four lane placements. The RTL is frozen (`doc/plan.rst`, RTL freeze).
+The design is **not signed off**, because one of the project's own checks misses: core clock insertion across the hierarchy is 366.5 ps against the plan's 350 ps (DR-10), down from 395.3 ps in release 1.0. Release 1.0 is commit f9830bc. One `make signoff` from a clean checkout of that commit rebuilt every level to GDS and ended in SIGNOFF PASS at all three levels, and `signoff run signoff/LEVEL.toml --release` passed each level under the release bars (`runs/release_1_0.rst`). Since then only the top's clock trunk and the ECO stage have changed: the working build of commit ae0ced0 keeps the release partitions, rebuilt the top, and signed it off (`runs/top_trunk.rst`). One `make signoff` from a clean checkout of commit 76fd878 then rebuilt every level and gave SIGNOFF PASS at all three, with the same figures and the same single own-check miss (`runs/clean_head.rst`). Flat timing across the hierarchy is clean in both modes at SS and FF, and every partition port is within its budget in all four lane placements. The RTL is frozen (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
