@@ -32,4 +32,4 @@ The pass counts are one lower at each level than in ``top_trunk.rst`` and ``rele
 Still open
 ----------
 - Core insertion (366.5 ps against 350 ps), as in ``top_trunk.rst``.
-- A trial of the two changes that ``top_trunk.rst`` names was started in a working build and not finished: fixed-depth partition trees, a chain cut that stops only at or below the latest block register, and a stage after the ECO that swaps cells to SLVT, with no wire change, for slew and setup misses left by the ECO's route. On the crossbar that stage took setup from -2.7 to +2.1 ps with 71 swaps, and left 10 pins over the 200 ps slew limit (worst 219.5 ps at ``place6135/A``, from 26 over 194 ps before), so the crossbar would still fail sign-off on slew. It did not land.
+- A trial of the two changes that ``top_trunk.rst`` names was started in a working build and not finished: fixed-depth partition trees, a chain cut that stops only at or below the latest block register, and a stage after the ECO that swaps cells to SLVT, with no wire change, for slew and setup misses left by the ECO's route. On the crossbar that stage took setup from -2.7 to +2.1 ps with 71 swaps, and left 10 pins over the 200 ps slew limit (worst 219.5 ps at ``place6135/A``, from 26 over 194 ps before), so the crossbar would still fail sign-off on slew. It did not land. Six of its drivers were swapped for slew, among them the registers ``g_group[1].u_slice.stream_q[66]`` and ``g_group[0].u_slice.stream_q[43]``, whose outputs still read 213.9 and 205.6 ps: a harder threshold voltage does not carry those nets, which need a buffer or a larger driver, and so a wire change after the route.
