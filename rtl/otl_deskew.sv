@@ -171,10 +171,15 @@ module otl_deskew
               end
             end
             default: begin
+              // The first row starts in the cycle that enters running, so
+              // running always holds a row and a failed attempt to align
+              // never counts as a loss of alignment. The search held row_gap
+              // at its drained value, so the rows stay spaced.
               if (any_overrun) begin
                 leave = 1'b1;
               end else if (all_avail) begin
                 state_next = RUNNING;
+                row_go = 1'b1;
               end
             end
           endcase

@@ -252,6 +252,8 @@ module otlrx
   logic [LOGICAL_LANES-1:0]              fas_error_q;
   logic [LOGICAL_LANES-1:0]              llm_mismatch_q;
   logic [LOGICAL_LANES-1:0]              lane_fall_q;
+  logic [LOGICAL_LANES-1:0]              los_hold;
+  logic [LOGICAL_LANES-1:0]              los_mask;
   logic [LOGICAL_LANES-1:0]              frame_seen;
   logic [LOGICAL_LANES-1:0]              frame_seen_q;
   logic [LOGICAL_LANES-1:0]              oof_event_q;
@@ -271,7 +273,7 @@ module otlrx
     llm_mismatch_q   <= lane_llm_mismatch & stream_live;
     lane_fall_q      <= in_frame_q & ~lane_in_frame & stream_live;
     frame_seen_q     <= frame_seen;
-    oof_event_q      <= frame_seen_q & ~frame_seen & (stream_los | lane_fall_q) & {LOGICAL_LANES{port_enable}};
+    oof_event_q      <= frame_seen_q & ~frame_seen & (los_mask | lane_fall_q) & {LOGICAL_LANES{port_enable}};
     fifo_overflow_q  <= lane_fifo_overflow & lane_live;
     alignment_lost_q <= alignment_lost & deskew_live;
     overrun_event_q  <= overrun_event & deskew_live;
@@ -281,7 +283,21 @@ module otlrx
   // A gated lane keeps showing its last in-frame state, so the registers
   // take a stream as out of frame while its lane has loss of signal. A fall
   // counts when it comes from loss of signal or from the lane while clocked.
-  assign frame_seen = in_frame_q & ~stream_los;
+  // The lane takes rx_losN through rx_clkN and a synchronizer of its own, so
+  // its report reaches in_frame_q some cycles after stream_los, more as
+  // rx_clkN runs slower. The mask therefore holds from stream_los until the
+  // lane reports the stream out of frame, and a loss of signal of any width
+  // takes IN_FRAME down once.
+  always_ff @(posedge clk) begin
+    if (!rst_copy_n[REGS_COPY]) begin
+      los_hold <= '0;
+    end else begin
+      los_hold <= los_mask & in_frame_q;
+    end
+  end
+
+  assign los_mask   = stream_los | los_hold;
+  assign frame_seen = in_frame_q & ~los_mask;
 
   // ENABLE CAUSE OF IDLE
   // ENABLE that falls and rises again before idle is reached still causes

@@ -52,7 +52,7 @@ load_ff = 5
 
 [[timing.port]]
 name = ["slice_data*", "in_frame*", "lane_id*", "avail*", "overrun*", "fas_error*", "llm_mismatch*", "fifo_overflow"]
-output_ns = [0.0, 0.66]
+output_ns = [-0.03, 0.66]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

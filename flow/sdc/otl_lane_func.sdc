@@ -55,9 +55,13 @@ set_input_delay {*}$core -min 0 [get_ports gate_en]
 # SLICES AND STATUS (clk)
 # Lane flop to the crossbar input register or the top status register:
 # 202 ps here, 418 ps of top wiring, 242 ps in the receiving partition.
+# The hold budget of the hop adds up to the crossbar's 30 ps input minimum:
+# every output leaves at least 30 ps after the lane's mean clock, and the
+# top's wiring minimum plus the lane's mean clock less the crossbar's is at
+# least 0 ps, which the top's flat timing check measures in every placement.
 set lane_outputs [get_ports {slice_data[*] in_frame[*] lane_id[*] avail[*] overrun[*] fas_error[*] llm_mismatch[*] fifo_overflow}]
 set_output_delay {*}$core -max 660 $lane_outputs
-set_output_delay {*}$core -min 0 $lane_outputs
+set_output_delay {*}$core -min -30 $lane_outputs
 
 # SCAN
 # Static in functional operation. scan_en is held by case analysis here, and

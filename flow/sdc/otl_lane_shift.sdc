@@ -71,7 +71,7 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 set lane_outputs [get_ports {slice_data[*] in_frame[*] lane_id[*] avail[*] overrun[*] fas_error[*] llm_mismatch[*] fifo_overflow}]
 set_output_delay {*}$core -max 660 $lane_outputs
-set_output_delay {*}$core -min 0 $lane_outputs
+set_output_delay {*}$core -min -30 $lane_outputs
 
 # ASYNCHRONOUS RESET
 # rx_rst_n is asynchronous at the pin and enters through a two-flop

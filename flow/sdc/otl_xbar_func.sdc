@@ -24,10 +24,12 @@ set core [at_mean_arrival clk]
 
 # LANE SLICES
 # Lane flop to the crossbar input register: 202 ps in the lane, 418 ps of
-# top wiring, 242 ps here. Each slice bit leaves a lane flop, whose clock to
-# output is at least 30 ps at FF, so the hold budget starts there. At 0 ps,
-# the 640 inputs took most of 2,800 hold buffers, which then cost 190 ps of
-# the 242 at SS.
+# top wiring, 242 ps here. The hold budget starts at 30 ps: each slice bit
+# leaves its lane at least 30 ps after the lane's mean clock, which the
+# lane's sign-off checks, and the top's wiring minimum plus the lane's mean
+# clock less the crossbar's is at least 0 ps, which the top's flat timing
+# check measures. At 0 ps, the 640 inputs took most of 2,800 hold buffers,
+# which then cost 190 ps of the 242 at SS.
 set_input_delay {*}$core -max 620 [get_ports {stream_data[*]}]
 set_input_delay {*}$core -min 30 [get_ports {stream_data[*]}]
 
