@@ -60,7 +60,7 @@ States
      - aligning, when all 20 streams are in frame, their IDs are a permutation of 0 to 19, ``quiet`` is high and ``stop_req`` is low
    * - aligning
      - searches for R with the flags, then waits until every lane holds the first row
-     - running, when all 20 lanes are available at R and none is overrun; hunting on any loss, on ``stop_req``, on an overrun while waiting, or when the search limit is reached
+     - running with its first row, when all 20 lanes are available at R and none is overrun. Hunting on any loss, on ``stop_req``, on an overrun while waiting, or when the search limit is reached.
    * - running
      - issues rows
      - hunting after the row in progress, on any loss, on an overrun or on ``stop_req``
@@ -74,16 +74,18 @@ The controller sets R to the first frame start at which no lane is available yet
 
 1. Find: starting at R = 0, move on until at least one lane is available at the candidate.
 2. Pass: move on until no lane is available. That candidate is the first frame start ahead of every lane (no lane has written its second word) and becomes R.
-3. Fill: keep R and wait until all 20 lanes are available with none overrun, then enter running.
+3. Fill: keep R and wait until all 20 lanes are available with none overrun, then start the first row and enter running in the same cycle.
 
-The find step matters because "no lane available" also holds for a candidate far ahead of the lanes. Stepping past a candidate that some lane has already passed makes R the nearest such frame start. The wait in fill is at most about one frame plus the skew (137 words, 1,770 cycles at line rate with 35 words of skew), and a burst always starts on a frame boundary with ``row_sof`` high.
+The find step matters because "no lane available" also holds for a candidate far ahead of the lanes. Stepping past a candidate that some lane has already passed makes R the nearest such frame start. A burst always starts on a frame boundary with ``row_sof`` high.
+
+The time to the first row follows from these steps. A move and its wait take 5 cycles. R never travels more than one turn and one frame, so find and pass together take at most 21 moves (105 cycles), and neither phase reaches the search limit. The chosen R lies at most 100 words ahead of the leading lane, since the candidate one frame back had a lane available, so the trailing lane writes at most 102 + S words before fill ends, where S is the skew in words. S is at most 55 words (about 630 ns), because the leading lane must be at D = 57 or less, below the overrun threshold, when the trailing lane reaches D = 2. The first row starts 4 cycles after the trailing lane's P has moved. At line rate a stream writes a word every 12.875 cycles, so for any skew that the buffer absorbs the first ``row_start`` follows within 2,160 cycles (1.92 us) of the first cycle in which ``IN_FRAME`` reads all ones with a permutation in ``LANE_ID0`` to ``LANE_ID3``. This includes up to 27 cycles for a row still in flight at that point. Words that the PHY holds back on the trailing lane add their own time.
 
 Overrun flags mean nothing during find and pass, because a candidate behind the lanes shows every lane overrun. They are used from fill on. If the skew exceeds what the buffer holds, the leading lane overruns in fill before the last lane fills, the attempt ends, and the controller tries again from hunting.
 
 Running and row pacing
 ----------------------
 
-In running a row starts when all of these hold:
+The search starts only with ``quiet`` high, so the first row is spaced from the last one as well. In running a row starts when all of these hold:
 
 - the flags are fresh, at least 4 cycles after the last change of ``rd_pos``;
 - all 20 lanes are available and none is overrun;
@@ -94,12 +96,14 @@ A row is ``rd_en`` with ``rd_addr`` = R mod 60 and ``row_start``, ``row_rot`` = 
 
 At line rate the slowest lane completes a block every 25.75 cycles, so rows are paced by the data and ``ROW_SPACING`` binds only when data is waiting, for example after the lane FIFOs have caught up.
 
+In running, a row starts at most 1 ``rx_clkN`` cycle and 13 ``clk`` cycles (13.0 ns at 699.01 MHz) after the ``rx_clkN`` edge that takes the last word of its blocks at the lane's pins, or ``ROW_SPACING`` cycles after the previous ``row_start`` if that is later. The ``rx_clkN`` cycle is the input register ahead of the FIFO write. The first ``clk`` edge after the write comes within one cycle, and one more is lost when the Gray pointer is sampled in its setup window. From that edge the word takes 11 cycles: the second synchronizer flop, the pop, three aligner stages, the word register, the write that moves P, two flag stages, the top's flag register and the ``row_start`` register. The first row meets the same bound once fill waits only for the trailing lane.
+
 Leaving running
 ---------------
 
-A row is never cut. The second read goes out in the cycle after the first whatever happens meanwhile, and the controller leaves running only between rows. ``stop_req`` (idle entry) starts no new row. After the row in progress the controller goes to hunting, and once the last row has left the output it raises ``quiet``. ``quiet`` is high exactly when the state is hunting and at least 28 cycles have passed since the last ``row_start``, and it stays high while ``stop_req`` holds the controller in hunting.
+A row is never cut. The second read goes out in the cycle after the first whatever happens meanwhile, and the controller leaves running only between rows. ``stop_req`` (idle entry) starts no new row. After the row in progress the controller goes to hunting, and once the last row has left the output it raises ``quiet``. ``quiet`` is high exactly when the state is hunting and at least the row flight (2 + 2 + ``SLICES`` + 20 cycles) has passed since the last ``row_start``, and it stays high while ``stop_req`` holds the controller in hunting.
 
-The lane map is loaded only while hunting with ``quiet`` high, so the crossbar never sees it change under a row in flight. The controller does not leave hunting before ``quiet`` either, which costs at most 28 cycles per realignment.
+The lane map is loaded only while hunting with ``quiet`` high, so the crossbar never sees it change under a row in flight. The controller does not leave hunting before ``quiet`` either, which costs at most the row flight per realignment.
 
 Counting
 --------
@@ -117,7 +121,7 @@ Counting
      - ``OVERRUNS``
      - the controller leaves running, or leaves aligning during fill, with a fresh overrun flag
 
-Failed attempts to align are not losses of alignment. With the skew beyond the buffer every attempt ends in an overrun, so ``OVERRUNS`` counts about one event per attempt (5 in 6,000 cycles in the unit testbench) while ``LOSS_OF_ALIGNMENT`` counts once. Leaving running through ``stop_req`` with ``port_enable`` at 0 counts nothing, and through ``stop_req`` with ``port_enable`` at 1 (all lanes lost signal) counts one loss.
+Failed attempts to align are not losses of alignment, because the controller enters running only together with its first row. With the skew beyond the buffer every attempt ends in an overrun, so ``OVERRUNS`` counts about one event per attempt (5 in 6,000 cycles in the unit testbench) while ``LOSS_OF_ALIGNMENT`` counts once. Leaving running through ``stop_req`` with ``port_enable`` at 0 counts nothing, and through ``stop_req`` with ``port_enable`` at 1 (all lanes lost signal) counts one loss.
 
 Ports
 -----

@@ -110,7 +110,7 @@ Clocks
      - 10 ns
      - lane input register, FIFO write side, receive reset and gate-enable synchronizers
 
-The five clocks are asynchronous to each other in func. Every clock must keep running at its pin, in idle and during reset.
+The five clocks are asynchronous to each other in func. Every clock must keep running at its pin, in idle and during reset, with one exception. ``rx_clkN`` may stop once ``rx_rst_nN`` has been low for 3 ``rx_clkN`` cycles. The reset acts only on ``rx_clkN`` edges.
 
 The port delays of the management and output streams count from the mean arrival of ``clk`` at the top's own registers. The chip's tree should therefore treat the ``clk`` pin as a sink with that arrival as its insertion, so that the ring and the FEC decoder are clocked with the block's registers. The SerDes inputs count from ``rx_clkN`` at the pin, because the PHY forwards that clock with its data, and need no insertion from the chip.
 
@@ -194,7 +194,7 @@ The top's drop and a lane's own drop add up to 1.99% of the supply, within the 3
 Resets
 ------
 
-The flops have no asynchronous reset, so every reset takes effect on clock edges and the clocks must run while it is held. Flops power up at any value.
+The flops have no asynchronous reset, so every reset takes effect on clock edges, and ``clk`` must run while ``rst_n`` is held. ``rx_clkN`` may stop once ``rx_rst_nN`` has been low for 3 ``rx_clkN`` cycles. The reset acts only on ``rx_clkN`` edges. Flops power up at any value.
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,7 @@ All core-side ports are synchronous to ``clk``. The SerDes ports of lane N are s
      - in
      - 1
      - south
-     - Recovered clock of physical lane N (N = 0 to 3), about 699 MHz
+     - Recovered clock of physical lane N (N = 0 to 3), at most 699.01 MHz (period 1.4306 ns or more)
    * - ``rx_rst_nN``
      - in
      - 1
@@ -50,7 +50,7 @@ All core-side ports are synchronous to ``clk``. The SerDes ports of lane N are s
      - in
      - 1
      - south
-     - Loss of signal on lane N, a level synchronous to ``rx_clkN``
+     - Loss of signal on lane N, a level synchronous to ``rx_clkN``, which may change in any cycle
    * - ``out_data``
      - out
      - 128
@@ -129,7 +129,7 @@ Receive lanes
 
 A word is taken on the rising edge of ``rx_clkN`` when ``rx_validN`` is high. Bit 39 of ``rx_dataN`` was received first. Each physical lane carries five logical lanes, bit-interleaved, so bits 39 - s, 34 - s, ..., 4 - s of every word belong to one logical lane, called stream s (s = 0 to 4). Which logical lane is on which stream, and which physical lane, is free. The design identifies each logical lane by its lane marker, and accepts any order. Stream index i = 5N + s numbers the 20 streams in the status registers.
 
-``rx_validN`` may be low in any cycle, at any rate that keeps the average at or below one word per cycle of a 699 MHz clock. ``rx_validN`` and ``rx_dataN`` are ignored while lane N's receive side or the core is in reset, and ``rx_clkN`` may stop while ``rx_rst_nN`` is low. The lane takes words again no later than the 16th ``rx_clkN`` cycle after both its receive reset and the core reset have ended, because the clock-crossing FIFO releases its pointers only after both sides have seen each other leave reset.
+``rx_validN`` may be low in any cycle, at any rate that keeps the average at or below one word per 1.4306 ns. ``rx_validN`` and ``rx_dataN`` are ignored while lane N's receive side or the core is in reset. ``rx_clkN`` may stop once ``rx_rst_nN`` has been low for 3 ``rx_clkN`` cycles. The reset acts only on ``rx_clkN`` edges. The lane takes words again no later than the 16th ``rx_clkN`` cycle after both its receive reset and the core reset have ended, because the clock-crossing FIFO releases its pointers only after both sides have seen each other leave reset.
 
 Framing of each logical lane
 ----------------------------
@@ -151,14 +151,17 @@ Frame alignment runs on each stream at every bit offset. The search pattern is F
      - pattern found again 16,320 bytes later, with LLM below 240
      - in frame, lane ID set to LLM mod 20
    * - confirming
-     - pattern missing 16,320 bytes later, or LLM of 240 or more
+     - pattern missing 16,320 bytes later
      - out of frame
+   * - confirming
+     - pattern found again 16,320 bytes later, with LLM of 240 or more
+     - out of frame, searching again from the byte after that marker
    * - in frame
      - pattern missing at the expected position
      - one FAS error; out of frame after 5 consecutive misses
    * - in frame
      - pattern present, LLM mod 20 differs from the lane ID, or LLM of 240 or more
-     - one LLM mismatch; a value mod 20 seen at 2 consecutive FAS positions becomes the new lane ID
+     - One LLM mismatch. A value mod 20 seen at 2 consecutive FAS positions becomes the new lane ID. A marker of 240 or more never becomes the lane ID.
    * - any
      - ``rx_losN`` high, receive-side reset of the lane, core reset, or no word for 64 core cycles
      - out of frame at once
@@ -225,14 +228,14 @@ A read request is its header alone. Its response is the header followed by ``cou
      - a read with data words, or a write whose data words are more or fewer than ``count``
      - a write applies the data words up to ``count`` that arrived; a read does nothing
 
-A request is judged on its header, and where several faults meet, the lowest status number is sent. Status 1 to 3 is sent for a request of any length, and the rest of it is discarded. Status 4 is found at ``mgmt_in_last``. The tag is only echoed.
+A request is judged on its header, and where several faults meet, the lowest status number is sent. Status 1 to 3 is sent for a request of any length, possibly before the rest of it is taken, and the rest of it is discarded. Status 4 is found at ``mgmt_in_last``. The tag is only echoed.
 
-Each data word of a write takes effect one cycle after the decoder takes it from its two-word input buffer. The response header of a write with status 0 or 4 is formed in the cycle in which the decoder takes the last word of the request, so every response word formed later reads the written values. A read takes its value of each register when the response word is formed, after every earlier write of the same and earlier packets has taken effect. While ``mgmt_out_ready`` is held high, every response word leaves the port the same number of cycles after it is formed. The decoder may drop ``mgmt_in_ready`` at any time, and does so once its input buffer is full, for example while a response waits for ``mgmt_out_ready``. A response word stays on ``mgmt_out_data`` until it is taken.
+Each data word of a write takes effect one cycle after the decoder takes it from its two-word input buffer. The response header of a write with status 0 or 4 is formed in the cycle in which the decoder takes the last word of the request, so every response word formed later reads the written values. A read takes its value of each register when the response word is formed, after every earlier write of the same and earlier packets has taken effect. While ``mgmt_out_ready`` is held high, every response word leaves the port 3 cycles after it is formed. ``mgmt_in_valid`` may fall before its word is taken, and the word is then not taken. The decoder may drop ``mgmt_in_ready`` at any time, and does so once its input buffer is full, for example while a response waits for ``mgmt_out_ready``. A response word stays on ``mgmt_out_data`` until it is taken.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses 00 to 7F hex. An address with no register reads 0, and writes to it, to a read-only register or to a counter are ignored with status 0.
+Registers are 32 bits wide at word addresses 00 to 7F hex. An address with no register reads 0, and writes to it, to a read-only register or to a counter are ignored with status 0. Bits that a register does not name read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +299,7 @@ Registers are 32 bits wide at word addresses 00 to 7F hex. An address with no re
      - ``LOS_EVENTS`` of physical lane 0 to 3
      - RC
      - 0
-     - bits 15:0: rising edges of loss of signal
+     - bits 15:0: rising edges of loss of signal. A loss of signal that is high as the core leaves reset counts once.
    * - 74 to 77
      - ``FIFO_OVERFLOWS`` of physical lane 0 to 3
      - RC
@@ -323,14 +326,14 @@ RC counters saturate at their largest value and clear when a read response takes
 Idle
 ----
 
-The port is idle while ``ENABLE`` is 0 or all four ``rx_losN`` are high. Every clock must keep running at the pins. The sequence is counted in core cycles from cycle a, the first cycle in which ``ENABLE`` reads 0 or ``STATUS.LOS`` reads all ones.
+The port is idle while ``ENABLE`` is 0 or all four ``rx_losN`` are high. Every clock must keep running at its pin in idle. The sequence is counted in core cycles from cycle a, the first cycle in which ``ENABLE`` reads 0 or ``STATUS.LOS`` reads all ones.
 
-1. On entry, no new row starts and ``STATUS.IDLE`` is set from cycle a + 1. The row in progress leaves completely and ``out_valid`` goes low.
-2. The lanes, the crossbar and the deskew controller then run on through a drain of 34 cycles, which starts in cycle a + 3, or two cycles after the last word of the row in progress if that is later. Their clocks stop at the end of the drain.
+1. ``STATUS.IDLE`` is set from cycle a + 1, and no row starts after cycle a + 1. A row's first word leaves the port 4 + ``SLICES`` cycles after the row starts (``row_start``). The row in progress leaves completely and ``out_valid`` goes low.
+2. The lanes, the crossbar and the deskew controller then run on through a drain of 30 + ``SLICES`` cycles (34 at the planned width), which starts in cycle a + 3, or two cycles after the last word of the row in progress if that is later. Their clocks stop at the end of the drain.
 3. While idle, ``out_valid`` stays low, the management streams work, counters and alarms keep running, and ``STATUS.IDLE`` stays set. The stopped lanes keep their state, so ``LANE_ID0`` to ``LANE_ID3`` show the IDs that the streams held when the clocks stopped, also while ``ENABLE`` is 0 and ``IN_FRAME`` reads 0.
-4. The exit starts in the first cycle after the drain in which idle is no longer requested. From the next cycle the clocks run again, with the lanes, the crossbar and the deskew controller held in reset for 16 cycles, and ``STATUS.IDLE`` reads 0 from the cycle after the last of them. The streams then start out of frame and the deskew controller in hunting.
+4. The exit starts in the first cycle after the drain in which idle is no longer requested. From the next cycle the clocks run again, with the lanes, the crossbar and the deskew controller held in reset for 16 cycles, and ``STATUS.IDLE`` reads 0 from the cycle after the last of them. The streams then start out of frame and the deskew controller in hunting. A request that still holds when the exit reset ends starts a new entry. ``STATUS.IDLE`` reads 0 in the one cycle after the exit reset, and that cycle is cycle a. A request that ends during the exit reset has no effect.
 
-A request that ends during the drain therefore still stops the clocks, and the exit follows at once. With no row in flight, ``ENABLE`` that reads 0 from cycle a to cycle b - 1 sets ``STATUS.IDLE`` from cycle a + 1 to the later of cycles a + 53 and b + 16.
+A request that ends during the drain therefore still stops the clocks, and the exit follows at once. With no row in flight, ``ENABLE`` that reads 0 from cycle a to cycle b - 1 sets ``STATUS.IDLE`` from cycle a + 1 to the later of cycles a + 49 + ``SLICES`` and b + 16 (a + 53 at the planned width).
 
 Leaving running because all lanes lost signal counts one loss of alignment. Leaving it because ``ENABLE`` went low does not.
 

@@ -84,7 +84,7 @@ reason = "loss of signal, the FIFO's Gray pointers (rd_bin[3] is the read pointe
 scheme = "reset"
 from = ["rx_rst_n"]
 to = ["u_rx_reset_sync.sync_stage1"]
-reason = "the SerDes reset, asserted at once and released through two rx_clk stages"
+reason = "a two-flop synchronizer of a reset that every flop takes synchronously"
 
 [[crossing]]
 scheme = "qualified"

@@ -64,7 +64,7 @@ reason = "each SerDes loss of signal, taken into clk by two stages"
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset.u_sync.sync_stage1"]
-reason = "the core reset, asserted at once and released through two clk stages"
+reason = "a two-flop synchronizer of a reset that every flop takes synchronously"
 
 [[crossing]]
 scheme = "other"
