@@ -47,7 +47,7 @@ Runs
      - DR-1, DR-3; idle, resets, deskew scenario 3
    * - ``lane_los``
      - Five consecutive IDs per physical lane. One lane with ``rx_validN`` low for 300 cycles without loss of signal, one lost with ``rx_validN`` low, one lost with junk data. Later one physical lane is moved 65 words ahead of the others while rows are read, and back.
-     - ``STATUS.LOS``, ``IN_FRAME`` and the ``LOF`` time of each lane, ``LOS_EVENTS``, ``OOF_EVENTS``, a single ``LOSS_OF_ALIGNMENT``, and no row until the lanes realign. With the lane ahead, the output stops after the row in progress, ``OVERRUNS`` counts each attempt and no word leaves until the lead is taken back.
+     - ``STATUS.LOS``, ``IN_FRAME`` and the ``LOF`` time of each lane, ``LOS_EVENTS``, ``OOF_EVENTS``, a single ``LOSS_OF_ALIGNMENT``, and no row until the lanes realign. With the lane ahead, the output stops after the row in progress, ``OVERRUNS`` counts each attempt and no word leaves until the lead is taken back. On the way back the last stream is held 448 ``rx_clkN`` periods less one core cycle behind the first, so the lead overruns one cycle after the last stream fills. The port must align there with a row from its first cycle in running, ``LOSS_OF_ALIGNMENT`` may count only periods of running that left rows at the port, and ``STATUS``, read back to back from the move ahead on, must never show running without rows.
      - DR-4, DR-5; framing (no word for 64 cycles), deskew scenario 2
    * - ``fas_llm``
      - 400 ns of skew. At power-up, false FAS patterns (F6 F6 28 28 and a marker) in the payload of the first frame on the two lanes whose first real FAS comes earliest. Then FAS damaged on one lane at five FAS positions in a row and on another at four positions with a good one between. LLM of another lane ID twice on a third lane, then its own twice. Unrepeated markers on a fourth (another ID, 240 or more, another ID). One marker of 240 or more on each of the other sixteen lanes, whose value mod 20 is the lane's own ID where it can be.
@@ -62,8 +62,8 @@ Runs
      - The row that starts as the first changed ID arrives is the last to leave, whole and through the old lane map. Nothing leaves after it until the last stream has changed. The port realigns on the turned IDs, with the first ``out_sof`` within 2,200 cycles of the completing marker (one frame and the skew at 12.875 cycles a word, the search and the read pipeline), and every word rebuilt through the turned map is bit-exact. ``LANE_ID0`` to ``LANE_ID3`` show the turned IDs. Exactly two ``LOSS_OF_ALIGNMENT`` and eight ``LLM_MISMATCHES`` on every stream.
      - lane IDs, output stream; deskew note (flags after an ID change)
    * - ``los_sweep``
-     - 200 ns of skew. Three physical lanes carry five consecutive IDs each, with one ID left out between them, so they can be disturbed in turn. ``rx_losN`` of one of them is raised for 8 ``rx_clkN`` cycles, placed so that the first ``rx_clkN`` edge that samples it falls d core cycles after the first word of a row, with d from 4 to 29, one value per realignment.
-     - Rows start every 25 or 26 cycles, so the loss reaches the controller in every cycle of a row. Every burst ends on a whole row of 20 words. Each pulse counts one ``LOS_EVENTS``, five ``OOF_EVENTS`` and one ``LOSS_OF_ALIGNMENT``, and is followed by a clean realignment.
+     - 200 ns of skew. Three physical lanes carry five consecutive IDs each, with one ID left out between them, so they can be disturbed in turn. ``rx_losN`` of one of them is raised for 8 ``rx_clkN`` cycles (1 and 2 cycles for the first two pulses of each run), placed so that the first ``rx_clkN`` edge that samples it falls d core cycles after the first word of a row, with d from 4 to 29, one value per realignment.
+     - Rows start every 25 or 26 cycles, so the loss reaches the controller in every cycle of a row. Every burst ends on a whole row of 20 words. Each pulse counts one ``LOS_EVENTS``, five ``OOF_EVENTS`` and one ``LOSS_OF_ALIGNMENT``, and is followed by a clean realignment. The first pulse of each run lasts one ``rx_clkN`` cycle and the second two, and ``IN_FRAME`` is read back to back around every pulse. It must show every stream in frame before the pulse, and then the lane's five bits falling together once and staying low.
      - DR-4; deskew note (``rx_losN`` swept over a row)
    * - ``relock``
      - 400 ns of skew, with lane 19 - i on stream i, so physical lane 0 carries lanes 19 to 15 and lane 19 is on stream 0. A reset of lane 0 in which ``rx_clk0`` stops for 200 ns from its fourth cycle, while an FAS of the lane is due. Later ``rx_los0`` for 8 ``rx_clk0`` cycles in frame 7 of the 20-frame group.
@@ -126,11 +126,11 @@ The sign-off command runs the bench once for each row below. The figures come fr
      - 9.4 s
    * - ``los_sweep`` 4 to 16
      - ``+test=los_sweep +sweep_from=4 +sweep_to=16``
-     - 468 us
+     - 475 us
      - 14.7 s
    * - ``los_sweep`` 17 to 29
      - ``+test=los_sweep +sweep_from=17 +sweep_to=29``
-     - 468 us
+     - 475 us
      - 15.8 s
    * - ``idle_timing``
      - ``+test=idle_timing``
@@ -146,7 +146,7 @@ The runs took 77 s together. That is above the 40 s that the sign-off command ad
 Readings of the specification
 -----------------------------
 
-Where the interface specification leaves a point open, the bench takes the reading below. Reserved register bits (above bit 0 of ``CONTROL``, above bit 23 of ``LOF_TIME``, above bit 15 of a counter) must read 0. ``out_sof`` must be low whenever ``out_valid`` is low. ``STATUS.LOS`` and ``STATUS.IDLE`` are not judged in a read made right after a core reset while ``rx_losN`` is high, because the reset value of ``STATUS`` is 0 and the loss of signal has to cross into the core clock first. Leaving frame because ``ENABLE`` is cleared may count one ``OOF_EVENTS`` per stream or none. While ``mgmt_out_ready`` stays low, at most 8 request words may be taken.
+Bits that a register does not name (above bit 0 of ``CONTROL``, above bit 23 of ``LOF_TIME``, above bit 15 of a counter) must read 0, as the specification states. Where the interface specification leaves a point open, the bench takes the reading below. ``out_sof`` must be low whenever ``out_valid`` is low. ``STATUS.LOS`` and ``STATUS.IDLE`` are not judged in a read made right after a core reset while ``rx_losN`` is high, because the reset value of ``STATUS`` is 0 and the loss of signal has to cross into the core clock first. Leaving frame because ``ENABLE`` is cleared may count one ``OOF_EVENTS`` per stream or none. While ``mgmt_out_ready`` stays low, at most 8 request words may be taken.
 
 Not covered
 -----------

@@ -549,6 +549,13 @@ module otlrx_tb;
   longint    measure_frame = -1;      // frame whose last word ends the rate measurement
   real       row_times [$];           // first-word edges of the latest rows
   real       measure_end_time = 0.0;
+  longint    row_runs = 0;            // periods of running seen at the port, told apart by RUN_GAP
+  bit        log_rows = 1'b0;
+  longint    row_log [$];             // first-word cycles of the rows while logged
+
+  // Between two periods of running the controller drains, searches and fills, which takes far
+  // longer than this, while rows of one period leave at most MAX_ROW_GAP cycles apart.
+  localparam int RUN_GAP = 200;
 
   function automatic longint frame_of_sof(input logic [127:0] data);
     longint top;
@@ -615,6 +622,10 @@ module otlrx_tb;
     if (next_block % ROW_BLOCKS == 0) begin
       if (row_cycle >= 0 && cycle - row_cycle < ROW_SPACING)
         fail($sformatf("row started %0d cycles after the previous one, below ROW_SPACING %0d", cycle - row_cycle, ROW_SPACING));
+      if (row_cycle < 0 || cycle - row_cycle > RUN_GAP)
+        row_runs++;
+      if (log_rows)
+        row_log.push_back(cycle);
       row_cycle = cycle;
       row_edge_time = $realtime - clk_period / 2.0;
       row_times.push_back(row_edge_time);
@@ -662,6 +673,9 @@ module otlrx_tb;
   int          tag_counter = 0;
 
   logic [31:0] values_scratch [$];
+
+  bit          watch_on = 1'b0;           // keep reads of watch_address back to back
+  int          watch_address = 0;
 
   // RC counters: expected range of each, cleared when read back
   longint      counter_low [128] = '{default: 0};
@@ -740,6 +754,8 @@ module otlrx_tb;
         void'(send_last.pop_front());
         request_words++;
       end
+      if (watch_on && send_words.size() < 2)
+        read_request(watch_address, 1);
       if (send_words.size() > 0 && (keep || random_below(5, 100) >= request_gap_percent)) begin
         mgmt_in_valid = 1'b1;
         mgmt_in_data = send_words[0];
@@ -861,6 +877,22 @@ module otlrx_tb;
     masks.push_back(mask);
     mgmt_expect(address, values, masks);
     mgmt_wait($sformatf("read of %s", register_name(address)));
+  endtask
+
+  // WATCHED REGISTER
+  // One register read again and again, a data word every other cycle while mgmt_out_ready stays
+  // high. Headers and data words land in received_words, with the cycle of each in received_cycles.
+  task automatic watch_start(input int address);
+    mgmt_wait("requests ahead of the watched reads");
+    received_words.delete();
+    received_cycles.delete();
+    watch_address = address;
+    watch_on = 1'b1;
+  endtask
+
+  task automatic watch_stop();
+    watch_on = 1'b0;
+    mgmt_wait($sformatf("watched reads of %s", register_name(watch_address)));
   endtask
 
   // EXPECTED REGISTER CONTENTS
@@ -1417,7 +1449,9 @@ module otlrx_tb;
     int swap;
     int kept_id;
     int lead;
+    int slots;
     longint start;
+    longint runs;
     write_register(REG_LOF_TIME, 32'd1000);
     settle_after_power_up();
 
@@ -1483,6 +1517,10 @@ module otlrx_tb;
         lead = phy;
     note($sformatf("lane %0d moves 65 words ahead", lead));
     start = cycle;
+    runs = row_runs;
+    row_log = '{row_cycle};
+    log_rows = 1'b1;
+    watch_start(REG_STATUS);
     out_mode = OUT_FREE;
     for (int phy = 0; phy < PHY_LANES; phy++)
       if (phy != lead)
@@ -1490,15 +1528,146 @@ module otlrx_tb;
     while (pause_slots[(lead + 1) % PHY_LANES] > 0)
       wait_cycles(32);
     out_mode = OUT_QUIET;
-    expect_events(REG_LOSS_OF_ALIGNMENT, 1);
     wait_cycles(4000);
+
+    // Part of the way back, to where the last stream fills one cycle before the lead overruns
     out_mode = OUT_FREE;
-    pause_slots[lead] = 520;
-    wait_realigned("after the lead was taken back", 8.0);
+    lead_to_entry_race(lead, slots);
+    hold_entry_race(runs);
+    out_mode = OUT_STEADY;
+
+    // The rest of the way back
+    pause_slots[lead] = 520 - slots;
+    while (pause_slots[lead] > 0)
+      wait_cycles(32);
+    for (int phy = 0; phy < PHY_LANES; phy++) begin
+      line_gaps[phy] = line_cycles[phy] / gap_cycles;
+      gap_period[phy] = gap_cycles;
+    end
     allow_events(REG_OVERRUNS, 1, int'((cycle - start) / 600) + 2);
     wait_frames(2);
     check_running(32'h0);
     check_counters();
+  endtask
+
+  // ENTRY RACE
+  // With no gaps and one lane clock period, byte b of a stream is complete on the rx_clkN edge
+  // that fetches byte b + 1, at stream_lag + (b + 1) periods. The last stream fills R with the
+  // word at R + 1 and the first overruns it with the word at R + 57, 448 bytes on. A skew of 448
+  // periods less one core cycle therefore puts the overrun one cycle after the fill, at every R.
+  localparam int RACE_BYTES       = 448;
+  localparam int RACE_WAIT_CYCLES = 6000;   // three attempts or more
+  localparam int RACE_ROW_BEFORE  = 100;    // a STATUS word that shows running lies this close to a row
+  localparam int RACE_ROW_AFTER   = 16;
+
+  function automatic real stream_lag(input int stream);
+    int phy;
+    phy = stream / STREAMS_PER_PHY;
+    return rx_next_rise[phy] - real'(next_byte[stream_lane[stream]]) * rx_period[phy];
+  endfunction
+
+  // Lag of the last stream behind the first, which must be on physical lane 'lead'
+  function automatic real stream_skew(input int lead);
+    int first;
+    int last;
+    first = 0;
+    last = 0;
+    for (int i = 1; i < LOGICAL_LANES; i++) begin
+      if (stream_lag(i) < stream_lag(first))
+        first = i;
+      if (stream_lag(i) > stream_lag(last))
+        last = i;
+    end
+    if (first / STREAMS_PER_PHY != lead || last / STREAMS_PER_PHY == lead)
+      fail($sformatf("streams %0d and %0d span the skew, expected the first on lane %0d", first, last, lead));
+    return stream_lag(last) - stream_lag(first);
+  endfunction
+
+  // No lane clock rises close to now, so next_byte and rx_next_rise agree
+  task automatic wait_lane_edges_clear();
+    bit clear;
+    do begin
+      @(negedge clk);
+      clear = 1'b1;
+      for (int phy = 0; phy < PHY_LANES; phy++)
+        if (rx_next_rise[phy] - $realtime < 0.05 || rx_next_rise[phy] - $realtime > rx_period[phy] - 0.05)
+          clear = 1'b0;
+    end while (!clear);
+  endtask
+
+  // Lead held back by whole rx_clk cycles and one stretched phase
+  task automatic lead_to_entry_race(input int lead, output int slots);
+    real target;
+    real excess;
+    real skew;
+    gap_period = '{default: 0};
+    rx_period = '{default: RX_PERIOD_NS};
+    target = real'(RACE_BYTES) * RX_PERIOD_NS - clk_period;
+    wait_lane_edges_clear();
+    excess = stream_skew(lead) - target;
+    if (excess < 0.0)
+      fail($sformatf("skew of %0.3f ns is already below the entry race at %0.3f ns", excess + target, target));
+    slots = int'($floor(excess / RX_PERIOD_NS));
+    pause_slots[lead] = slots;
+    rx_stretch[lead] = excess - real'(slots) * RX_PERIOD_NS;
+    while (pause_slots[lead] > 0 || rx_stretch[lead] > 0.0)
+      wait_cycles(8);
+
+    wait_lane_edges_clear();
+    skew = stream_skew(lead);
+    if (skew < target - 0.002 || skew > target + 0.002)
+      fail($sformatf("skew set to %0.4f ns for the entry race, expected %0.4f ns", skew, target));
+    note($sformatf("lane %0d back by %0d rx_clk cycles, %0.3f ns from the first stream to the last", lead, slots, skew));
+  endtask
+
+  // At the race an attempt that enters running starts its first row in that cycle, and one that
+  // fails counts in OVERRUNS alone. So LOSS_OF_ALIGNMENT, counted since 'runs' was taken, lies
+  // between the periods of running that have ended and all those that left rows at the port. The
+  // STATUS reads since then must show running only around rows.
+  task automatic hold_entry_race(input longint runs);
+    logic [31:0] values [$];
+    logic [31:0] status_words [$];
+    longint      status_cycles [$];
+    longint      limit;
+    longint      overlapping;
+    longint      ended;
+    bit          near;
+    limit = cycle + RACE_WAIT_CYCLES;
+    while (row_runs == runs && cycle < limit)
+      @(negedge clk);
+    wait_cycles(40);
+    watch_stop();
+    wait_cycles(RACE_ROW_AFTER);
+    log_rows = 1'b0;
+    status_words = received_words;
+    status_cycles = received_cycles;
+
+    // Exits from running
+    overlapping = 1 + row_runs - runs;
+    ended = overlapping - (cycle - row_cycle <= RUN_GAP ? 1 : 0);
+    mgmt_read(REG_LOSS_OF_ALIGNMENT, 1, values);
+    if (values[0] < ended || values[0] > overlapping)
+      fail($sformatf("LOSS_OF_ALIGNMENT reads %0d, but rows left the port in %0d periods of running, of which %0d ended",
+                     values[0], overlapping, ended));
+    counter_low[REG_LOSS_OF_ALIGNMENT] = 0;
+    counter_high[REG_LOSS_OF_ALIGNMENT] = 0;
+
+    // Running only with rows
+    for (int i = 1; i < status_words.size(); i += 2) begin
+      if (status_words[i][6:5] == 2'd2 || status_words[i][7]) begin
+        near = 1'b0;
+        foreach (row_log[k])
+          if (row_log[k] >= status_cycles[i] - RACE_ROW_BEFORE && row_log[k] <= status_cycles[i] + RACE_ROW_AFTER)
+            near = 1'b1;
+        if (!near)
+          fail($sformatf("STATUS reads %08h, running, with no row at the port from %0d cycles before to %0d after",
+                         status_words[i], RACE_ROW_BEFORE, RACE_ROW_AFTER));
+      end
+    end
+
+    if (row_runs == runs)
+      fail($sformatf("no row left the port within %0d cycles at the entry race", RACE_WAIT_CYCLES));
+    note($sformatf("%0d reads of STATUS, %0d periods of running, %0d losses of alignment", status_words.size() / 2, overlapping, values[0]));
   endtask
 
   // FAS and LLM errors through the hysteresis on four lanes at once. Lane offsets within a period of
@@ -1939,17 +2108,59 @@ module otlrx_tb;
     check_counters();
   endtask
 
+  // IN_FRAME read back to back around a loss of signal on one physical lane. Every stream is in
+  // frame before it. The lane's five bits then fall together, once, and stay low, because no
+  // stream can confirm its FAS again within the reads. The other fifteen stay set.
+  function automatic void check_in_frame_fall(input int phy, input longint lost_cycle);
+    logic [31:0] lane_bits;
+    logic [31:0] word;
+    bit          fallen;
+    longint      after;
+    lane_bits = phy_streams(phy);
+    fallen = 1'b0;
+    if (received_words.size() < 8)
+      fail($sformatf("only %0d words from the reads of IN_FRAME around rx_los%0d", received_words.size(), phy));
+    if ((received_words[1] & lane_bits) != lane_bits)
+      fail($sformatf("IN_FRAME reads %08h before rx_los%0d rose, not every stream in frame", received_words[1], phy));
+    for (int i = 1; i < received_words.size(); i += 2) begin
+      word = received_words[i];
+      after = received_cycles[i] - lost_cycle;
+      if (word != (word & ALL_STREAMS) || (word | lane_bits) != ALL_STREAMS)
+        fail($sformatf("IN_FRAME reads %08h %0d cycles after rx_los%0d rose, with streams of other lanes out of frame", word, after, phy));
+      if ((word & lane_bits) != 0 && (word & lane_bits) != lane_bits)
+        fail($sformatf("IN_FRAME reads %08h %0d cycles after rx_los%0d rose, with the lane's streams apart", word, after, phy));
+      if (fallen && (word & lane_bits) != 0)
+        fail($sformatf("IN_FRAME reads %08h %0d cycles after rx_los%0d rose: the lane's streams are back in frame after falling, with no FAS confirmed",
+                       word, after, phy));
+      if ((word & lane_bits) == 0)
+        fallen = 1'b1;
+    end
+    if (!fallen)
+      fail($sformatf("IN_FRAME still shows the streams of lane %0d %0d cycles after rx_los%0d rose", phy,
+                     received_cycles[received_cycles.size() - 1] - lost_cycle, phy));
+  endfunction
+
   // A loss of signal on one physical lane swept over 26 consecutive core cycles of a row. Offset d
   // puts the rx_clkN edge that first samples rx_losN high in the core cycle that ends d rising
   // edges after the edge that put out the first word of a row. Rows start every 25 or 26 cycles,
   // so the loss reaches the controller at every cycle of a row. Each pulse must end the burst
   // on a whole row, count one loss of alignment, and lead to a clean realignment. Offsets 4 to
   // 29 are split over two runs by +sweep_from and +sweep_to to keep each run short.
+  //
+  // rx_losN changes 20 ps after the rx_clkN edge, as a flop on the far side would drive it. The
+  // lane samples it on a gated copy of rx_clkN that rises a delta later, so a change made in the
+  // edge itself would already be taken in that edge. The two-cycle pulse starts where its first
+  // sampling edge falls early in a core cycle, which delays the lane's crossing of it the most.
+  localparam real LOS_DRIVE_NS = 0.02;
+  localparam real LATE_SAMPLE  = 0.75;    // core cycles from that edge to the next core edge, at least
+
   task automatic run_los_sweep();
     int     phy;
     int     offset;
     int     rows;
+    int     width;
     longint frame;
+    longint lost_cycle;
     real    target;
     real    rise;
     bit     placed;
@@ -1961,6 +2172,9 @@ module otlrx_tb;
       while (frame_of_byte(phy_lead_byte(phy)) < frame)
         wait_cycles(8);
 
+      // One and two rx_clk cycles for the first two pulses of a run
+      width = offset - sweep_from < 2 ? offset - sweep_from + 1 : 8;
+      watch_start(REG_IN_FRAME);
       placed = 1'b0;
       while (!placed && frame_of_byte(phy_lead_byte(phy)) == frame && phy_lead_byte(phy) % LANE_SHARE_BYTES < 760) begin
         rows = row_count;
@@ -1969,25 +2183,33 @@ module otlrx_tb;
         rise = rx_next_rise[phy];
         while (rise + rx_period[phy] < target - clk_period + 0.002)
           rise += rx_period[phy];
-        if (rise + rx_period[phy] < target - 0.002 && rise > $realtime + 0.002) begin
+        if (rise + rx_period[phy] < target - 0.002 && rise > $realtime + 0.002
+            && (width != 2 || rise + rx_period[phy] < target - LATE_SAMPLE * clk_period)) begin
           #(rise - $realtime - 0.001);
           wait_rx_edge(phy);
+          #(LOS_DRIVE_NS);
           out_mode = OUT_FREE;
-          rx_los[phy] <= 1'b1;
+          rx_los[phy] = 1'b1;
+          lost_cycle = cycle;
           placed = 1'b1;
         end
       end
-      if (!placed)
+      if (!placed) begin
+        watch_stop();
         continue;
+      end
 
-      note($sformatf("rx_los%0d taken %0d cycles after the first word of a row", phy, offset));
+      note($sformatf("rx_los%0d taken %0d cycles after the first word of a row, for %0d rx_clk cycles", phy, offset, width));
       expect_events(REG_LOS_EVENTS + phy, 1);
       expect_phy_oof(phy);
       expect_events(REG_LOSS_OF_ALIGNMENT, 1);
-      repeat (8)
+      repeat (width)
         wait_rx_edge(phy);
-      rx_los[phy] <= 1'b0;
+      #(LOS_DRIVE_NS);
+      rx_los[phy] = 1'b0;
       wait_cycles(100);
+      watch_stop();
+      check_in_frame_fall(phy, lost_cycle);
       out_mode = OUT_QUIET;
       check_counters();
       quiet_for_realignment();
