@@ -98,7 +98,9 @@ xcheck:
 	$(PYTHON) tests/xcheck/run.py
 	$(PYTHON) tests/xcheck/run.py --fault tests/xcheck/faults/xbar_columns_no_reset.patch
 
-scan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
+# Read on the final databases, since the clock tree, repair and ECO stages
+# rewire the scan nets after the stitch.
+scan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 	$(PYTHON) tests/scan/run.py
 	$(PYTHON) tests/scan/run.py --level otl_lane --cut
 	$(PYTHON) tests/scan/run.py --mix
@@ -118,6 +120,7 @@ FINAL_VIEWS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 
 flat-timing: $(FINAL_VIEWS)
 	$(PYTHON) tests/flat/run.py --fault tests/cases/flat_clock_delay.json
+	$(PYTHON) tests/flat/run.py --fault tests/cases/flat_xbar_clock_delay.json
 	$(PYTHON) tests/flat/run.py
 
 # Hold buffers of each level by the class of endpoint they serve (a report).

@@ -320,27 +320,31 @@ def read_report(path):
 
 
 # DATABASE
-# The database and its report are copied first, because the flow may
-# rewrite them while the check runs. A report newer than its database comes
-# from a place run that has not finished.
+# The final database is copied first, because the flow may rewrite it while
+# the check runs. The chain report is traced in the copy, since the stages
+# after placement rewire the scan nets that the stitch report describes.
 def netlist_of(level, work, tree):
-    database = tree / level / "3_place.odb"
-    report = tree / level / "reports" / "3_place_scan_chains.rpt"
+    database = tree / level / "6_final.odb"
     netlist = work / f"{level}.v"
+    report = work / "scan_chains.rpt"
     netlist.unlink(missing_ok=True)
-    for path in (database, report):
-        if not path.is_file():
-            raise CheckError(f"{path} does not exist; run make place-{level}")
-    if report.stat().st_mtime > database.stat().st_mtime:
-        raise CheckError(f"{report} is newer than {database}; a place run is in progress or failed")
-    shutil.copy2(database, work / "3_place.odb")
-    shutil.copy2(report, work / "scan_chains.rpt")
-    environment = dict(os.environ, SCAN_DATABASE=str(work / "3_place.odb"), SCAN_NETLIST=str(netlist))
-    run(["openroad", "-no_init", "-no_splash", "-exit", str(HERE / "write_netlist.tcl")],
-        work / "write_netlist.log", TOOL_SECONDS, environment)
+    report.unlink(missing_ok=True)
+    if not database.is_file():
+        raise CheckError(f"{database} does not exist; run make final-{level}")
+    shutil.copy2(database, work / "6_final.odb")
+    log = work / "write_netlist.log"
+    environment = dict(os.environ, SCAN_DATABASE=str(work / "6_final.odb"), SCAN_NETLIST=str(netlist),
+                       SCAN_CHAINS=str(report))
+    try:
+        run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(HERE / "write_netlist.tcl")],
+            log, TOOL_SECONDS, environment)
+    except CheckError as error:
+        breaks = [line for line in log.read_text().splitlines() if line.startswith("scan chains:")] \
+            if log.is_file() else []
+        raise CheckError("; ".join([str(error)] + breaks))
     if not netlist.is_file():
         raise CheckError(f"openroad wrote no netlist for {level}")
-    return netlist, read_report(work / "scan_chains.rpt")
+    return netlist, read_report(report)
 
 
 # FAULTS
@@ -710,7 +714,7 @@ def main():
     parser.add_argument("--level", choices=LEVELS, action="append",
                         help="level to check, repeatable; all levels by default")
     parser.add_argument("--build", type=Path, default=ROOT / "build",
-                        help="tree that holds the placed levels (default build)")
+                        help="tree that holds the final levels (default build)")
     faults = parser.add_mutually_exclusive_group()
     faults.add_argument("--cut", action="store_true",
                         help="cut one scan connection in each level's netlist; the check must then fail")

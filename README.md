@@ -34,7 +34,7 @@ Every figure comes from the working build of commit fc2558e (`runs/partition_tre
 | Die outline | about twice as wide as tall, at most 55,461 um2 | 329.184 x 168.480 um (1.95:1, 55,460.9 um2) | `make floorplan-otlrx` |
 | Plain channels between partitions | at most 12 um | 1.7 um between lanes, 8.9 um to the crossbar | `python3 tests/channels.py` |
 | SLVT share | at most 35% | 0.3% of the assembled design, 0.9% in the crossbar, on the final databases | `make vt-share` |
-| Scan chains | at most 250 flops, one clock each | 12 lane chains, 18 crossbar, 12 top, none over 250, each on one clock | `python3 tests/scan/run.py` |
+| Scan chains | at most 250 flops, one clock each | on the final databases of ac496f8: 12 lane chains of 193 to 200 flops, 18 crossbar chains of 235, 12 top chains of 225, each on one clock | `make scan-check` |
 | DRC, LVS | no class of error beyond a stock block's | pass at every level | `make signoff-LEVEL` |
 
 ## Open items
