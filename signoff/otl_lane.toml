@@ -57,9 +57,16 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in[10]", "scan_in[11]"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [-0.06, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5

@@ -356,43 +356,48 @@ proc by_name {first second} {
   string compare [get_full_name $first] [get_full_name $second]
 }
 
+# {{clock {entry mean}} main}: the references of one partition, one per
+# clock entering it, each reported. The clock at the first clock port is the
+# main one.
+proc partition_references {instance clock_pins} {
+  set references {}
+  set main none
+  foreach port $clock_pins {
+    set arrivals {}
+    foreach load [inner_pins [get_pins $instance/$port] $instance input] {
+      dict for {clock times} [clock_arrival $load] {
+        if {[dict exists $times max]} {
+          dict lappend arrivals $clock [dict get $times max]
+        }
+      }
+    }
+    if {![dict size $arrivals]} {
+      emit reference $instance $port none
+      continue
+    }
+    if {$port eq [lindex $clock_pins 0]} {
+      set main [lindex [dict keys $arrivals] 0]
+    }
+    dict for {clock values} $arrivals {
+      set entry [tcl::mathfunc::min {*}$values]
+      set mean [reference_mean $instance $clock]
+      if {$mean eq ""} {
+        emit reference $instance $port clock $clock pin_ps [ps $entry] mean_ps none
+        continue
+      }
+      dict set references $clock [list $entry $mean]
+      emit reference $instance $port clock $clock pin_ps [ps $entry] mean_ps [ps $mean]
+    }
+  }
+  return [list $references $main]
+}
+
 if {$measure_budgets} {
   sta::find_requireds
   foreach instance $partitions {
     set master [get_property [get_cells $instance] ref_name]
     set clock_pins [dict get $clock_ports $master]
-
-    # References, one per clock entering the partition. The clock at the
-    # first clock port is the main one.
-    set references {}
-    set main none
-    foreach port $clock_pins {
-      set arrivals {}
-      foreach load [inner_pins [get_pins $instance/$port] $instance input] {
-        dict for {clock times} [clock_arrival $load] {
-          if {[dict exists $times max]} {
-            dict lappend arrivals $clock [dict get $times max]
-          }
-        }
-      }
-      if {![dict size $arrivals]} {
-        emit reference $instance $port none
-        continue
-      }
-      if {$port eq [lindex $clock_pins 0]} {
-        set main [lindex [dict keys $arrivals] 0]
-      }
-      dict for {clock values} $arrivals {
-        set entry [tcl::mathfunc::min {*}$values]
-        set mean [reference_mean $instance $clock]
-        if {$mean eq ""} {
-          emit reference $instance $port clock $clock pin_ps [ps $entry] mean_ps none
-          continue
-        }
-        dict set references $clock [list $entry $mean]
-        emit reference $instance $port clock $clock pin_ps [ps $entry] mean_ps [ps $mean]
-      }
-    }
+    lassign [partition_references $instance $clock_pins] references main
 
     foreach pin [lsort -command by_name [get_pins $instance/*]] {
       set port [string range [get_full_name $pin] [string length $instance/] end]
@@ -443,6 +448,201 @@ if {$measure_budgets} {
       set leave [expr {[[sta::find_clock $main] period] - [setup_uncertainty $main] + $mean - $required}]
       emit port $instance $port output clock $main required_ps [ps $required] \
         mean_ps [ps $mean] leave_ps [ps $leave]
+    }
+  }
+}
+
+# MINIMUM BUDGETS
+# Taken at the fast corner. An input has its earliest arrival against the
+# partition's reference. Where another partition drives it, the top's delay
+# from the sending pin and the sender's mean clock are reported instead, and
+# both minimums are added when judged. An output that only the top captures
+# has its latest hold required time.
+
+# {clock {arrival pins}}: the earliest arrival at the pins over the data
+# paths launched on a rising clock edge, with the pins of that path.
+proc early_paths {pins} {
+  set found {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge min]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        if {[string match "*(clock *" $tag] || ![regexp {^\S+ \S+ \S+ (\S+) \^ } $tag -> clock]} continue
+        lappend found [list $clock [$path arrival] [$path pins]]
+      }
+      $paths finish
+    }
+  }
+  return $found
+}
+
+# Arrival at the first pin of a path's pin list, on that same path. Each
+# stored path at a pin keeps its own predecessors, so the one whose pins are
+# exactly the list is the path itself.
+proc arrival_on {trail} {
+  set vertex [lindex [[lindex $trail 0] vertices] 0]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge min]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[$path pins] eq $trail} {
+        $paths finish
+        return [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  return ""
+}
+
+if {$measure_minimums} {
+  sta::find_requireds
+
+  # Partition output by its driver
+  set output_of {}
+  foreach instance $partitions {
+    foreach pin [get_pins $instance/*] {
+      if {[get_property $pin direction] ne "output"} continue
+      set port [string range [get_full_name $pin] [string length $instance/] end]
+      foreach driver [inner_pins $pin $instance output] {
+        dict set output_of [get_full_name $driver] [list $instance $port]
+      }
+    }
+  }
+
+  foreach instance $partitions {
+    set master [get_property [get_cells $instance] ref_name]
+    set clock_pins [dict get $clock_ports $master]
+    lassign [partition_references $instance $clock_pins] references main
+
+    foreach pin [lsort -command by_name [get_pins $instance/*]] {
+      set port [string range [get_full_name $pin] [string length $instance/] end]
+      if {$port in $clock_pins} continue
+      set direction [get_property $pin direction]
+      set inner [inner_pins $pin $instance $direction]
+      if {![llength $inner]} {
+        emit early $instance $port $direction unconnected
+        continue
+      }
+      if {[sta::pin_sim_logic_value [lindex $inner 0]] in {0 1}} {
+        emit early $instance $port $direction constant
+        continue
+      }
+
+      # Inputs, split by where the earliest path leaves the top
+      if {$direction eq "input"} {
+        set paths [early_paths $inner]
+        if {![llength $paths]} {
+          emit early $instance $port input untimed
+          continue
+        }
+        set launches {}
+        set hops {}
+        set unmatched 0
+        foreach path $paths {
+          lassign $path clock arrival trail
+          set sender ""
+          for {set index 1} {$index < [llength $trail]} {incr index} {
+            set level [level_of [get_full_name [lindex $trail $index]]]
+            if {$level ne "top"} {
+              set sender [get_full_name [lindex $trail $index]]
+              break
+            }
+          }
+          if {$sender eq ""} {
+            if {![dict exists $launches $clock] || $arrival < [dict get $launches $clock]} {
+              dict set launches $clock $arrival
+            }
+            continue
+          }
+          set leave [arrival_on [lrange $trail $index end]]
+          if {$leave eq "" || ![dict exists $output_of $sender]} {
+            set unmatched 1
+            continue
+          }
+          set key [list {*}[dict get $output_of $sender] $clock]
+          set wire [expr {$arrival - $leave}]
+          if {![dict exists $hops $key] || $wire < [dict get $hops $key]} {
+            dict set hops $key $wire
+          }
+        }
+        if {$unmatched} {
+          emit early $instance $port input unmatched
+        }
+        dict for {clock arrival} $launches {
+          if {![dict exists $references $clock]} {
+            emit early $instance $port input clock $clock outside
+            continue
+          }
+          lassign [dict get $references $clock] entry mean
+          emit early $instance $port input clock $clock arrival_ps [ps $arrival] \
+            pin_ps [ps $entry] mean_ps [ps $mean]
+        }
+        dict for {key wire} $hops {
+          lassign $key sender sender_port clock
+          set sender_mean [reference_mean $sender $clock]
+          if {![dict exists $references $clock] || $sender_mean eq ""} {
+            emit early $instance $port input clock $clock outside
+            continue
+          }
+          lassign [dict get $references $clock] entry mean
+          emit early $instance $port input from $sender $sender_port clock $clock wire_ps [ps $wire] \
+            sender_mean_ps [ps $sender_mean] pin_ps [ps $entry] mean_ps [ps $mean]
+        }
+        continue
+      }
+
+      # Outputs, by the level of their endpoints. One that reaches another
+      # partition is judged from that partition's input. Endpoints back in
+      # the sending partition are its own paths.
+      set levels {}
+      foreach end [get_fanout -from $inner -endpoints_only -flat] {
+        set level [level_of [get_full_name $end]]
+        if {$level ne $instance} {
+          lappend levels [expr {$level eq "top" ? "top" : "partition"}]
+        }
+      }
+      set levels [lsort -unique $levels]
+      if {$levels eq "partition"} {
+        emit early $instance $port output hop
+        continue
+      }
+      if {$levels ne "top"} {
+        emit early $instance $port output [expr {[llength $levels] ? "mixed" : "unconstrained"}]
+        continue
+      }
+      set requireds {}
+      foreach driver $inner {
+        foreach edge {rise fall} {
+          set paths [[lindex [$driver vertices] 0] path_iterator $edge min]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            set tag [$path tag]
+            if {[string match "*(clock *" $tag] || ![regexp {^\S+ \S+ \S+ (\S+) \^ } $tag -> clock]} continue
+            set required [$path required]
+            if {$required < -1e-3} continue
+            if {![dict exists $requireds $clock] || $required > [dict get $requireds $clock]} {
+              dict set requireds $clock $required
+            }
+          }
+          $paths finish
+        }
+      }
+      if {![dict size $requireds]} {
+        emit early $instance $port output unconstrained
+        continue
+      }
+      dict for {clock required} $requireds {
+        if {![dict exists $references $clock]} {
+          emit early $instance $port output clock $clock outside
+          continue
+        }
+        lassign [dict get $references $clock] entry mean
+        emit early $instance $port output clock $clock required_ps [ps $required] mean_ps [ps $mean]
+      }
     }
   }
 }

@@ -26,6 +26,7 @@ MAIN_MODE = "func"
 SETUP_CORNERS = ["SS"]
 HOLD_CORNERS = ["SS", "FF"]
 BUDGET_CORNER = "SS"
+MINIMUM_CORNER = "FF"
 SKEW_LIMIT_PS = 100.0
 INSERTION_LIMIT_PS = 350.0
 INSERTION_CORNER = "SS"
@@ -133,9 +134,10 @@ def insert_fault(case, netlist, work):
 
 # BUDGETS
 # Each partition port's budget is the largest delay of its sign-off port
-# entry, input_ns or output_ns. Where several entries match, the smallest
-# binds. Inputs count from the mean clock arrival at the partition's flops,
-# or from the clock at its pin for entries against the pin.
+# entry, input_ns or output_ns, and its minimum the smallest. Where several
+# entries match, the smallest budget and the largest minimum bind. Inputs
+# count from the mean clock arrival at the partition's flops, or from the
+# clock at its pin for entries against the pin.
 def load_budgets(master):
     config = tomllib.loads((ROOT / "signoff" / f"{master}.toml").read_text())
     entries = []
@@ -147,6 +149,7 @@ def load_budgets(master):
                 continue
             entries.append({"names": names, "direction": direction, "modes": entry.get("modes"),
                             "budget_ps": round(float(values[1]) * 1000, 1),
+                            "minimum_ps": round(float(values[0]) * 1000, 1),
                             "against": entry.get("against", "mean")})
     if not entries:
         raise CheckError(f"signoff/{master}.toml gives no port budget")
@@ -159,12 +162,22 @@ def applies(entry, mode):
     return mode in (entry["modes"] or [MAIN_MODE])
 
 
-def budget_of(entries, port, direction, mode):
+def matching(entries, port, direction, mode):
     base = re.sub(r"\[\d+\]$", "", port)
-    found = [entry for entry in entries
-             if entry["direction"] == direction and applies(entry, mode)
-             and any(fnmatchcase(port, name) or fnmatchcase(base, name) for name in entry["names"])]
+    return [entry for entry in entries
+            if entry["direction"] == direction and applies(entry, mode)
+            and any(port == name or fnmatchcase(port, name) or fnmatchcase(base, name)
+                    for name in entry["names"])]
+
+
+def budget_of(entries, port, direction, mode):
+    found = matching(entries, port, direction, mode)
     return min(found, key=lambda entry: entry["budget_ps"]) if found else None
+
+
+def minimum_of(entries, port, direction, mode):
+    found = matching(entries, port, direction, mode)
+    return max(found, key=lambda entry: entry["minimum_ps"]) if found else None
 
 
 def clock_ports(master):
@@ -173,7 +186,8 @@ def clock_ports(master):
 
 
 # SESSION
-def write_session(folder, mode, corner, stage, netlists, spefs, measure_clocks, measure_budgets):
+def write_session(folder, mode, corner, stage, netlists, spefs, measure_clocks, measure_budgets,
+                  measure_minimums):
     folder.mkdir(parents=True, exist_ok=True)
     for name in ("summary.rpt", "unannotated.rpt", "check_setup.rpt", "setup_paths.rpt", "hold_paths.rpt"):
         (folder / name).unlink(missing_ok=True)
@@ -195,6 +209,7 @@ def write_session(folder, mode, corner, stage, netlists, spefs, measure_clocks, 
         f"set clock_ports {{{ports}}}\n"
         f"set measure_clocks {int(measure_clocks)}\n"
         f"set measure_budgets {int(measure_budgets)}\n"
+        f"set measure_minimums {int(measure_minimums)}\n"
         f"source {{{HERE / 'flat.tcl'}}}\n")
     return script
 
@@ -225,6 +240,13 @@ LINE_FORMS = [
     ("status", r"port (\S+) (\S+) (input|output) clock (\S+) (outside)"),
     ("input", rf"port (\S+) (\S+) input clock (\S+) arrival_ps {NUMBER} pin_ps {NUMBER} mean_ps {NUMBER}"),
     ("output", rf"port (\S+) (\S+) output clock (\S+) required_ps {NUMBER} mean_ps {NUMBER} leave_ps {NUMBER}"),
+    ("early_status", r"early (\S+) (\S+) (input|output) "
+                     r"(unconnected|constant|untimed|unconstrained|unmatched|mixed|hop)"),
+    ("early_status", r"early (\S+) (\S+) (input|output) clock (\S+) (outside)"),
+    ("early_input", rf"early (\S+) (\S+) input clock (\S+) arrival_ps {NUMBER} pin_ps {NUMBER} mean_ps {NUMBER}"),
+    ("early_hop", rf"early (\S+) (\S+) input from (\S+) (\S+) clock (\S+) wire_ps {NUMBER} "
+                  rf"sender_mean_ps {NUMBER} pin_ps {NUMBER} mean_ps {NUMBER}"),
+    ("early_output", rf"early (\S+) (\S+) output clock (\S+) required_ps {NUMBER} mean_ps {NUMBER}"),
     ("done", r"done"),
 ]
 
@@ -278,6 +300,8 @@ class Session:
         self.groups = {"setup": {}, "hold": {}}
         self.clocks = {}
         self.ports = []
+        self.early = []
+        self.references = []
         self.misses = []
         self.annotation = None
         self.unannotated = None
@@ -321,6 +345,12 @@ def judge_session(session, stage, budgets):
                                          "late_pin": fields[7]}
         elif kind in ("status", "input", "output"):
             session.ports.append((kind, fields))
+        elif kind.startswith("early"):
+            session.early.append((kind, fields))
+        elif kind == "reference" and len(fields) > 2:
+            session.references.append({"instance": fields[0], "port": fields[1], "clock": fields[2],
+                                       "pin_ps": float(fields[3]),
+                                       "mean_ps": None if fields[4] == "none" else float(fields[4])})
 
     for kind in ("session", "group", "paths", "annotation", "check_setup", "partitions", "done"):
         if kind not in seen:
@@ -384,6 +414,8 @@ def judge_session(session, stage, budgets):
 
     if session.corner == BUDGET_CORNER:
         judge_budgets(session, budgets)
+    if session.corner == MINIMUM_CORNER:
+        judge_minimums(session, budgets)
 
 
 def judge_budgets(session, budgets):
@@ -439,6 +471,108 @@ def judge_budgets(session, budgets):
                                       f"({', '.join(sorted(ports)[:4])}{', ...' if len(ports) > 4 else ''}, "
                                       f"{session.label})")
     session.budget_rows = rows
+
+
+# A share is judged against the minimum of its port, and misses when it is
+# smaller. A hop from one partition to another is one figure for both pins,
+# the top's delay plus the sender's mean clock less the receiver's
+# reference, against the receiver's input minimum plus the sender's output
+# minimum (SDC signs, so an output that leaves 30 ps late has -30).
+def judge_minimums(session, budgets):
+    if not session.early:
+        raise CheckError(f"{session.folder / 'summary.rpt'} has no minimum port lines")
+    senders = {(fields[2], fields[3]) for kind, fields in session.early if kind == "early_hop"}
+    measured = {(fields[0], fields[1]) for kind, fields in session.early if kind != "early_status"} | senders
+    rows = {}
+    matched = set()
+
+    def row_of(instance, entry, direction, other, other_label, minimum):
+        label = ",".join(entry["names"])
+        matched.add((instance, label, direction))
+        return rows.setdefault((instance, label, direction, other, other_label), {
+            "minimum_ps": minimum, "against": entry["against"], "worst_ps": None, "worst_port": None,
+            "worst_with": other, "ports": set(), "unmeasured": {}})
+
+    def take(row, port, share, with_text):
+        row["ports"].add(port)
+        if row["worst_ps"] is None or share < row["worst_ps"]:
+            row["worst_ps"], row["worst_port"], row["worst_with"] = share, port, with_text
+
+    for kind, fields in session.early:
+        instance, port = fields[0], fields[1]
+        if instance not in INSTANCES:
+            continue
+        master = INSTANCES[instance]
+        if kind == "early_status":
+            direction, reason = fields[2], fields[-1]
+            entry = minimum_of(budgets[master], port, direction, session.mode)
+            if entry is None:
+                continue
+            # An output into another partition is measured at the receiving
+            # pin, and a trace that failed is a miss even beside a measure.
+            if reason == "hop":
+                reason = "received" if (instance, port) in senders else "unmeasured hop"
+            elif reason not in ("unmatched", "mixed") and (instance, port) in measured:
+                reason = "received"
+            if reason == "received":
+                matched.add((instance, ",".join(entry["names"]), direction))
+                continue
+            row = row_of(instance, entry, direction, "top", "", entry["minimum_ps"])
+            row["ports"].add(port)
+            row["unmeasured"].setdefault(reason, []).append(port)
+        elif kind == "early_input":
+            entry = minimum_of(budgets[master], port, "input", session.mode)
+            if entry is None:
+                continue
+            arrival, entry_ps, mean = float(fields[3]), float(fields[4]), float(fields[5])
+            row = row_of(instance, entry, "input", "top", "", entry["minimum_ps"])
+            take(row, port, arrival - (entry_ps if entry["against"] == "pin" else mean), "from top")
+        elif kind == "early_output":
+            entry = minimum_of(budgets[master], port, "output", session.mode)
+            if entry is None:
+                continue
+            required, mean = float(fields[3]), float(fields[4])
+            row = row_of(instance, entry, "output", "top", "", entry["minimum_ps"])
+            take(row, port, mean - required, "to top")
+        else:
+            sender, sender_port = fields[2], fields[3]
+            wire, sender_mean, entry_ps, mean = (float(value) for value in fields[5:9])
+            receiving = minimum_of(budgets[master], port, "input", session.mode)
+            sending = (minimum_of(budgets[INSTANCES[sender]], sender_port, "output", session.mode)
+                       if sender in INSTANCES else None)
+            if receiving is None and sending is None:
+                continue
+            if receiving is None or sending is None:
+                session.misses.append(f"minimum {instance} {port} input: the hop from {sender} {sender_port} "
+                                      f"has a minimum on one side only ({session.label})")
+                continue
+            minimum = round(receiving["minimum_ps"] + sending["minimum_ps"], 1)
+            share = wire + sender_mean - (entry_ps if receiving["against"] == "pin" else mean)
+            take(row_of(instance, receiving, "input", sender, ",".join(sending["names"]), minimum),
+                 port, share, f"from {sender} {sender_port}")
+            take(row_of(sender, sending, "output", instance, ",".join(receiving["names"]), minimum),
+                 sender_port, share, f"to {instance} {port}")
+
+    for instance, master in INSTANCES.items():
+        for entry in budgets[master]:
+            if not applies(entry, session.mode):
+                continue
+            label = ",".join(entry["names"])
+            if (instance, label, entry["direction"]) not in matched:
+                session.misses.append(f"minimum {instance} {label} {entry['direction']}: no pin of the "
+                                      f"partition was reported ({session.label})")
+
+    for (instance, label, direction, other, other_label), row in sorted(rows.items()):
+        if row["worst_ps"] is not None and row["worst_ps"] < row["minimum_ps"]:
+            session.misses.append(f"minimum {instance} {row['worst_port']} {direction}: top share "
+                                  f"{row['worst_ps']:.1f} ps, minimum {row['minimum_ps']:.0f} ps "
+                                  f"({label}, {row['worst_with']}, {session.label})")
+        for reason, ports in row["unmeasured"].items():
+            if reason != "constant":
+                session.misses.append(f"minimum {instance} {label} {direction}: {len(ports)} pins {reason} "
+                                      f"({', '.join(sorted(ports)[:4])}{', ...' if len(ports) > 4 else ''}, "
+                                      f"{session.label})")
+    session.minimum_rows = rows
 
 
 # OUTPUT
@@ -525,6 +659,37 @@ def report(sessions, stage, failures, fault):
                       "pins", "constant", "untimed"], budget_rows)
         out.append("")
 
+    # The minimum table must not start like the budget table, because
+    # flow/flat_excerpt.py takes the first table headed "mode partition ports".
+    minimum_rows = []
+    for session in sessions:
+        if session is None or not hasattr(session, "minimum_rows"):
+            continue
+        for (instance, label, direction, other, other_label), row in sorted(session.minimum_rows.items()):
+            worst = "-" if row["worst_ps"] is None else f"{row['worst_ps']:.1f}"
+            margin = "-" if row["worst_ps"] is None else f"{row['worst_ps'] - row['minimum_ps']:.1f}"
+            constant = len(row["unmeasured"].get("constant", []))
+            unmeasured = sum(len(ports) for ports in row["unmeasured"].values()) - constant
+            minimum_rows.append([session.label, instance, label, direction, other, row["against"],
+                                 f"{row['minimum_ps']:.0f}", worst, margin, len(row["ports"]), constant,
+                                 unmeasured])
+    if minimum_rows:
+        out += table(["session", "partition", "ports", "dir", "with", "from", "minimum ps", "worst ps",
+                      "margin ps", "pins", "constant", "untimed"], minimum_rows)
+        out.append("")
+
+    mean_rows = []
+    for session in sessions:
+        if session is None or session.corner != MINIMUM_CORNER:
+            continue
+        for reference in session.references:
+            mean = "none" if reference["mean_ps"] is None else f"{reference['mean_ps']:.1f}"
+            mean_rows.append([session.label, reference["instance"], reference["port"], reference["clock"],
+                              f"{reference['pin_ps']:.1f}", mean])
+    if mean_rows:
+        out += table(["session", "partition", "clock port", "clock", "pin ps", "mean ps"], mean_rows)
+        out.append("")
+
     out += [f"miss: {text}" for text in failures]
 
     figures = []
@@ -586,7 +751,8 @@ def main():
     for mode, corner in SESSIONS:
         folder = work / f"{mode}_{corner}"
         write_session(folder, mode, corner, args.stage, netlists, spefs,
-                      measure_clocks=(mode == "func"), measure_budgets=(corner == BUDGET_CORNER))
+                      measure_clocks=(mode == "func"), measure_budgets=(corner == BUDGET_CORNER),
+                      measure_minimums=(corner == MINIMUM_CORNER))
         folders.append(folder)
     print(f"flat: {len(folders)} sessions at stage {args.stage} under {work.relative_to(ROOT)}")
     with ThreadPoolExecutor(max_workers=PARALLEL) as pool:
