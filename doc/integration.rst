@@ -283,17 +283,17 @@ Chain lengths of the release run, the same in every lane:
      - Flops per chain
      - Run
    * - top
-     - 223 or 224
-     - ``make place-otlrx``, checked by ``python3 tests/scan/run.py``
+     - 225
+     - ``make place-otlrx``, checked on the final database by ``make scan-check``
    * - lane, on ``clk``
      - 199 or 200
-     - ``make place-otl_lane``, checked by ``python3 tests/scan/run.py``
+     - ``make place-otl_lane``, checked on the final database by ``make scan-check``
    * - lane, on ``rx_clkN``
      - 193
-     - ``make place-otl_lane``, checked by ``python3 tests/scan/run.py``
+     - ``make place-otl_lane``, checked on the final database by ``make scan-check``
    * - crossbar
      - 235
-     - ``make place-otl_xbar``, checked by ``python3 tests/scan/run.py``
+     - ``make place-otl_xbar``, checked on the final database by ``make scan-check``
 
 A full load therefore takes 235 shift cycles, 2.35 us at 10 ns.
 

@@ -299,9 +299,9 @@ Every partition output comes from a flop, and every core-domain input is registe
      - Partition
      - Partition SDC
    * - lane flop to crossbar input register
-     - 418 ps of wiring
+     - 418 ps of wiring, and at least 0 ps of wiring plus the lane's mean clock less the crossbar's
      - lane 202 ps, crossbar 242 ps
-     - lane output 660 ps, crossbar input 620 ps
+     - lane output 660 ps and at least 30 ps, crossbar input 620 ps and at least 30 ps
    * - read command, row command, lane map
      - 600 ps
      - 262 ps
@@ -317,7 +317,7 @@ Every partition output comes from a flop, and every core-domain input is registe
    * - lane status to the top's registers
      - as the slices
      - 202 ps
-     - output 660 ps
+     - output 660 ps, at least 30 ps
    * - crossbar ``out_*`` to the die pins
      - 60 ps, then 400 ps outside
      - 402 ps
@@ -339,7 +339,14 @@ The first clock trees cut the ``gate_en`` share from 600 to 500 ps. Each partiti
 
 Scan ports carry nothing in functional mode. ``scan_en`` is held at 0, so no flop takes its scan input, and the chain outputs are read only in shift. The func constraints therefore put each scan port on the clock of its chain and take it out of timing with a false path, rather than give it a budget that the top's chains across the die cannot meet without a pipeline flop. ``scan_en`` keeps its 400 ps func delay, which the flow uses when it frees the enable for repair. In shift each chain's ports are timed on the clock of its flops (``rx_clk`` for lane chains 10 and 11, ``rx_clkN`` at the top), since no chain mixes clocks, which the scan check proves.
 
-Minimum delays are 0 except at the crossbar's ``stream_data`` inputs, which start at 30 ps because each bit leaves a lane flop whose clock to output is at least that at FF. With 0 ps there, hold repair put about 2,800 buffers in the crossbar, mostly on those 640 inputs, and they took 190 ps of the crossbar's 242 ps at SS.
+The minimum budgets of the hop from a lane to the crossbar are meant to add up at FF. Every lane output leaves at least 30 ps after the lane's mean clock, which the lane's sign-off checks. The top's wiring minimum plus the lane's mean clock less the crossbar's must then be at least 0 ps, and the crossbar's ``stream_data`` inputs start at 30 ps, which the crossbar's sign-off checks. The top's sign-off reads the partitions as timing views, so the flat timing check measures the top's share in all four placements. Every other minimum is 0, at the partition's pin against its mean clock (the lane's SerDes inputs against the ``rx_clk`` pin, its core scan inputs -60 ps in shift), and the flat timing check measures the top's share of those too. With 0 ps at the crossbar's inputs, hold repair put about 2,800 buffers in the crossbar, mostly on the 640 inputs, and they took 190 ps of the crossbar's 242 ps at SS.
+
+The layout of commit ac496f8 misses two of these minimums:
+
+- Lane 2 to the crossbar reads -16.4 ps. The top's wiring there is 1.0 ps, and lane 2's mean clock at FF (173.0 ps) is 17.4 ps ahead of the crossbar's (190.4 ps). Lanes 0, 1 and 3 keep 59.6, 7.4 and 5.1 ps.
+- The SerDes inputs of every lane read -8.6 ps at the pin, because the top's ``rx_clkN`` buffer brings the clock to the lane 8.6 ps after the data.
+
+Flat hold across the hop is clean, with 49.6 ps on the worst lane 2 bit, because the lane's outputs leave later than their minimum. The next layout needs a lane output minimum of at least 50 ps, or a crossbar input minimum of at most 13 ps, and a SerDes input minimum of -10 ps.
 
 In shift, the lane's core scan inputs have a minimum delay of -60 ps. The top launches them from its own registers, whose mean clock came about 40 ps ahead of the mean of lane 0's registers at FF, and the partitions' timing views carry no scan arcs, so the top's hold repair never sees these pins. With 0 ps, flat timing read -3.2 ps of shift hold at FF on two of lane 0's chains.
 

@@ -13,7 +13,7 @@ The sign-off command judges the testbench, coverage, mutants, gate-level simulat
      - no control output is unknown after reset, in four-state RTL simulation
      - ``tests/xcheck/faults/xbar_columns_no_reset.patch``
    * - ``tests/scan/run.py``
-     - every stitched chain shifts a pattern through in exactly its reported length, at most 250 flops, with all its flops on one clock
+     - every chain of the final database shifts a pattern through in exactly its traced length, at most 250 flops, with all its flops on one clock
      - ``--cut`` (one scan connection removed from each netlist), ``--mix`` (a lane clock chain joined to a core clock chain)
    * - ``tests/vt_share.py``
      - SLVT cells are at most 35% of the standard cells
@@ -50,7 +50,7 @@ With ``--fault`` the patch is applied to a copy of ``rtl/`` under ``build/ownche
 Scan shift simulation
 ---------------------
 
-For each level the script copies ``build/LEVEL/3_place.odb`` and the stitch report ``build/LEVEL/reports/3_place_scan_chains.rpt``, writes the netlist with OpenROAD and simulates it under Icarus. Cell models are generated at each run from the kit's typical Liberty files by Yosys. Clock gates are described there by a state table that Yosys does not read, so their models are written from the gating type and pin roles of the same files. A report newer than its database belongs to an unfinished place run, and the level fails.
+For each level the script copies the final database ``build/LEVEL/6_final.odb``, which is the netlist that chip integration receives. After placement the clock tree stage reconnects every register clock pin, and repair and the ECO stages add buffers on scan nets, so the chains are read from the final database and not from the stitch report of placement. The chain report is traced in the same OpenROAD session that writes the netlist, from each scan input port through buffers, inverters and scan flops to a scan output port, with the clock port behind each chain's first flop as its domain. A chain that breaks, loops or ends at another chain's scan output fails the level there. A scan input that reaches no flop serves a partition or is unused, and flops cut off behind it are caught by the flop count below. The netlist is then simulated under Icarus. Cell models are generated at each run from the kit's typical Liberty files by Yosys. Clock gates are described there by a state table that Yosys does not read, so their models are written from the gating type and pin roles of the same files.
 
 Each chain in the report is checked three times:
 
@@ -58,7 +58,7 @@ Each chain in the report is checked three times:
 - In the netlist, the clock pin of every flop on the chain is followed back through buffers, inverters and clock gates to an input port. Every flop must reach a clock port, all flops of the chain must reach the same one, and it must be the domain that the report names. This is the proof behind the shift-mode constraints, which give the paths between the core clock and a lane clock no hold check because no chain crosses between them.
 - In simulation, with ``scan_en`` high, every clock port runs from its own 10 ns generator, clock k rising 2 + k ns into each period with ``clk`` last (as the core clock reaches a lane after its ``rx_clk`` in shift mode). Every chain shifts its own random stream at once, and the scan outputs are sampled 0.5 ns into each period. The scan output after edge k must equal the input of edge k - L + 1, with the polarity from the netlist, from edge L - 1 to the end of a run 128 cycles longer than the longest chain. A chain that crossed from an earlier clock into a later one would lose a bit here.
 
-All scan flops of the level must lie on the reported chains. At the top level the partitions are stubs, because their chains are shifted at their own levels::
+All scan flops of the level must lie on the reported chains. Note that the report and the netlist come from the same database, so the trace against the report compares the database with the written netlist, and a flop that a later stage took out of its chain is caught by the flop count alone. At the top level the partitions are stubs, because their chains are shifted at their own levels::
 
     python3 tests/scan/run.py
     python3 tests/scan/run.py --level otl_lane --cut
@@ -99,7 +99,15 @@ Partition budgets are read from the ``[[timing.port]]`` entries of ``signoff/otl
 - An input's top share is its latest arrival minus the partition's reference. The reference is the mean clock arrival at the partition's flops (the midpoint of early and late arrival, averaged over the flops on that clock, SRAMs left out, as the sign-off SDC procedures take it), or for an entry against the pin (``rx_data``, ``rx_valid``, ``rx_los``) the clock's arrival where it enters the lane.
 - An output's top share is the time that the receiving side takes, which is one ``clk`` period less the setup uncertainty, plus the partition's mean arrival, minus the earliest required time at the pin. An output of a lane's ``rx_clk`` scan chain is counted the same way, as its budget is on ``clk`` too.
 
-Both are taken at the first cell inside the partition (the loads of an input, the driver of an output), so the short wire from the pin to that cell is counted to the top. A pin held by case analysis (``scan_en``) is reported as constant and not judged. The smaller value of each pair, the minimum delay, is not judged here, and the flat hold check stands for it.
+Both are taken at the first cell inside the partition (the loads of an input, the driver of an output), so the short wire from the pin to that cell is counted to the top. A pin held by case analysis (``scan_en``) is reported as constant and not judged.
+
+The smaller value of each pair is the port's minimum, in the SDC's signs (the lane's outputs have -30 ps, so they leave at least 30 ps after the lane's mean clock). At FF the top's share of every minimum is judged in every placement, and a share below it is a miss:
+
+- A hop from one partition's output to another's input counts the top's delay between the two pins on the same path plus the sender's mean clock less the receiver's reference, against the receiver's input minimum less the sender's output minimum (0 ps from a lane to the crossbar).
+- An input driven by the top counts its earliest arrival less the reference.
+- An output captured by the top's registers counts the latest hold requirement there, for an output that leaves exactly at its minimum.
+
+An output that reaches both the top and another partition, or a hop that cannot be traced, is a miss.
 
 ``--stage place`` writes the netlists from ``build/LEVEL/3_place.odb`` with OpenROAD into ``build/owncheck/flat/place_netlists/`` and runs without SPEF and with ideal clocks. No clock figure is measured there and the clock limits are not judged, so the verdict at that stage is PARTIAL at best. The default stage reads the final files and fails, naming them, while any is missing.
 
@@ -120,6 +128,10 @@ A fault case inserts a chain of cells between the top's net and one partition pi
      - two ``HB4xp67_ASAP7_75t_R`` on ``clk`` into ``u_lane3``
      - final
      - the ``clk`` skew
+   * - ``tests/cases/flat_xbar_clock_delay.json``
+     - four ``HB4xp67_ASAP7_75t_R`` on ``clk`` into ``u_xbar``, about 140 ps at FF
+     - final
+     - the minimum of the hop from ``u_lane0`` to the crossbar
 
 Commands::
 
@@ -127,10 +139,11 @@ Commands::
     python3 tests/flat/run.py --stage place
     python3 tests/flat/run.py --stage place --fault tests/cases/flat_reset_delay.json
     python3 tests/flat/run.py --fault tests/cases/flat_clock_delay.json
+    python3 tests/flat/run.py --fault tests/cases/flat_xbar_clock_delay.json
 
 The script prints a table of the sessions, clocks and budgets, then one ``FIGURES`` line (``flat_setup_ns`` and ``flat_hold_ns`` for each mode and corner, ``core_skew_ps``, ``core_insertion_ps``), and writes the same to ``build/owncheck/flat/summary.txt``.
 
-The figures below come from the working build of commit ae0ced0, whose partitions are those of release 1.0 and whose top was rebuilt with the trunk of ``flow/top_trunk.tcl`` (``make -k own-checks``, ``runs/top_trunk.rst``). The release run's figures, from a clean checkout of commit f9830bc, are in ``runs/release_1_0.rst``:
+The figures below come from ``make signoff`` at commit da6b2f9 on the clean build of commit ac496f8, whose layout inputs are the same (``runs/counting_faults.rst``). Earlier builds are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -139,23 +152,21 @@ The figures below come from the working build of commit ae0ced0, whose partition
      - Worst setup slack
      - Worst hold slack
    * - ``func`` SS
-     - +19.5 ps (``clk``)
-     - +30.6 ps
+     - +12.5 ps (``clk``)
+     - +28.4 ps
    * - ``func`` FF
-     - +172.0 ps (not judged)
-     - +7.6 ps
+     - +172.4 ps (not judged)
+     - +6.2 ps
    * - ``shift`` SS
-     - +104.6 ps (maximum delay paths)
-     - +30.0 ps
+     - +84.8 ps (maximum delay paths)
+     - +28.4 ps
    * - ``shift`` FF
-     - +214.9 ps (not judged)
-     - +4.9 ps
+     - +199.8 ps (not judged)
+     - +6.2 ps
 
-The core clock has 64.5 ps of skew across the hierarchy at SS (limit 100 ps) and 366.5 ps of insertion at a register of lane 0 (limit 350 ps), which is the one miss (395.3 ps in release 1.0). The top's trunk takes 132 to 154 ps from the ``clk`` pin to the lane pins and 128 ps to the crossbar's, each lane 195 to 212 ps behind its pin and the crossbar 226 ps, and the top's own registers end at 362.6 ps. The lane clocks have 5.9 ps of skew and 219.9 ps of insertion at SS.
+The core clock has 55.3 ps of skew across the hierarchy at SS (limit 100 ps) and 343.7 ps of insertion (limit 350 ps). The lane clocks have 6.2 ps of skew and 220.1 ps of insertion at SS.
 
-In the working build of commit fc2558e, whose partitions have fixed-depth clock trees, flat timing reads 68.3 ps of skew and 350.6 ps of insertion at SS, again at a register of lane 0 and again the one flat miss. Setup is +5 ps in ``func`` and +102 ps in ``shift`` at SS, hold +7 ps in both modes at FF, and the smallest budget margins are 24.1 ps on the crossbar's ``out_*`` and 26.3 ps on the SerDes inputs of ``u_lane3`` (``runs/partition_trees.rst``).
-
-Every budget holds in all four lane placements. The smallest margins in ``func`` are 30.4 ps on the crossbar's ``out_*``, 44.1 ps on ``rst_n`` into ``u_lane3`` and 57.6 to 58.7 ps on the SerDes inputs of the four lanes. In ``shift`` the smallest is 353.0 ps on the crossbar's scan inputs. The clock case failed as intended (184.5 ps of core skew with two hold buffers on ``u_lane3/clk``).
+Every maximum budget holds in all four lane placements. The smallest margins in ``func`` are 24.9 ps on the crossbar's ``out_*``, 48.7 ps on ``rst_n`` into ``u_lane3`` and 51.9 to 57.5 ps on the SerDes inputs of the four lanes. In ``shift`` the smallest is 567.7 ps on the scan outputs of ``u_lane3``. Six minimum budgets miss, all at FF in ``func``: the hop from lane 2 to the crossbar by 16.4 ps and the SerDes inputs of the four lanes by 8.5 to 8.6 ps (``flat_min_budgets`` in ``signoff/pending``, and the design plan, Partition budgets). The smallest margins that pass are 1.2 ps on lane 1's outputs into the top's registers, 5.1 ps on the hop from lane 3 and 6.9 ps on ``rst_n`` into the crossbar. Both clock cases failed as intended.
 
 Earlier runs are in the run records. The first full pass had 376.3 ps of insertion and missed hold in ``shift`` on paths from ``rx_clk`` flops into ``clk`` synchronizers. The closure pass gave those paths asynchronous timing in the shift SDC, with the scan check as its proof (the closure pass record, Shift-mode crossings).
 
@@ -244,7 +255,7 @@ We ran the three commands of the check on the present synthesized netlists and t
 
 Every driver pin was annotated, and no toggle rate was capped. With ``tests/cases/power_gates_open.json`` the synthesis run failed as intended, at 86.77% in ``idle_los`` and 91.30% in ``idle_enable``.
 
-In the release run (``runs/release_1_0.rst``) the final-stage check read 51.34 mW of standard-cell power in ``full``, with 123.70 mW in the SRAMs, 7.63 mW in ``idle_los`` (14.86%) and 7.43 mW in ``idle_enable`` (14.47%). In the working build of commit ae0ced0, whose top has the new clock trunk, it read 51.38 mW, 7.67 mW (14.93%) and 7.47 mW (14.54%), 0.07 points under the limit (``runs/top_trunk.rst``). In the working build of commit fc2558e, whose partitions have fixed-depth clock trees, it read 47.22 mW, 7.65 mW (16.20%) and 7.46 mW (15.79%), which misses the limit: each lane copy fell to 6.57 mW and the crossbar to 13.02 mW in ``full``, while the top's own cells kept 6.86 mW in ``idle_los`` (``runs/partition_trees.rst``). Every driver pin was annotated, and no toggle rate was capped. By level:
+In the release run (``runs/release_1_0.rst``) the final-stage check read 51.34 mW of standard-cell power in ``full``, with 123.70 mW in the SRAMs, 7.63 mW in ``idle_los`` (14.86%) and 7.43 mW in ``idle_enable`` (14.47%). In the working build of commit ae0ced0, whose top has the new clock trunk, it read 51.38 mW, 7.67 mW (14.93%) and 7.47 mW (14.54%), 0.07 points under the limit (``runs/top_trunk.rst``). On the clean build of commit ac496f8 it reads 47.27 mW, 7.67 mW (16.23%) and 7.49 mW (15.85%) (``runs/counting_faults.rst``). In the working build of commit fc2558e, whose partitions first had fixed-depth clock trees, it read 47.22 mW, 7.65 mW (16.20%) and 7.46 mW (15.79%), which misses the limit: each lane copy fell to 6.57 mW and the crossbar to 13.02 mW in ``full``, while the top's own cells kept 6.86 mW in ``idle_los`` (``runs/partition_trees.rst``). Every driver pin was annotated, and no toggle rate was capped. By level:
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +384,7 @@ None of the remaining differences touches the idle ratio, which compares windows
 Latest results
 --------------
 
-These come from the release run, in which ``make signoff`` ran ``make own-checks`` on a clean checkout of commit f9830bc (``runs/release_1_0.rst``). The flat timing miss stopped ``make`` before the idle power check and the GDS case, which then ran in the same checkout with ``make -k idle-power check-gds-case``. The rows for flat timing and idle power give the working build of commit ae0ced0 (``make -k own-checks``, ``runs/top_trunk.rst``), where only the top changed; every other row gave the same result there.
+These come from ``make signoff`` at commit da6b2f9 on the clean build of commit ac496f8 (``runs/counting_faults.rst``), where ``make own-checks`` ran every check to its end. Earlier runs are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -385,11 +396,11 @@ These come from the release run, in which ``make signoff`` ran ``make own-checks
    * - ``tests/xcheck/run.py --fault ...``
      - fault caught in both cases (1,196 and 1,180 failing cycles)
    * - ``tests/scan/run.py``
-     - PASS: ``otl_lane`` 12 chains of 193 to 200 flops (2,382), ``otl_xbar`` 18 chains of 235 (4,230), ``otlrx`` 12 chains of 223 or 224 (2,680), each on one clock
+     - PASS on the final databases of a clean build of commit ac496f8: ``otl_lane`` 12 chains of 193 to 200 flops (2,382), ``otl_xbar`` 18 chains of 235 (4,230), ``otlrx`` 12 chains of 225 (2,700), each on one clock
    * - ``tests/scan/run.py --level otl_lane --cut`` and ``--mix``
-     - faults caught: the cut chain in the netlist trace and in simulation, the joined chain by the clock check, the length limit and the simulation
+     - faults caught on the same databases: the cut chain in the netlist trace and in simulation, the joined lane chain by the clock check, the length limit and the simulation
    * - ``tests/vt_share.py``
-     - PASS: 91 SLVT cells of 89,522 in the assembled design (0.1%), at most 0.1% at each level (placed databases); on the final databases of commit fc2558e, 312 of 99,410 (0.3%), at most 0.9% in the crossbar
+     - PASS on the final databases: 365 SLVT cells of 99,686 in the assembled design (0.4%), at most 0.9% in the crossbar
    * - ``tests/vt_share.py tests/cases/vt_share_bad.v``
      - FAIL as intended, 40.0% SLVT
    * - ``tests/channels.py``
@@ -397,17 +408,31 @@ These come from the release run, in which ``make signoff`` ran ``make own-checks
    * - ``tests/channels.py tests/cases/channels_bad.json``
      - FAIL as intended, 19.728 um between ``u_lane1`` and ``u_lane2``
    * - ``tests/flat/run.py``
-     - FAIL on core insertion alone, 366.5 ps against 350 ps (Flat timing; 395.3 ps in the release run); 350.6 ps at fc2558e
-   * - ``tests/flat/run.py --fault tests/cases/flat_clock_delay.json``
-     - fault caught, 184.5 ps of core skew
+     - FAIL on six minimum budgets at FF (Flat timing); core insertion 343.7 ps and skew 55.3 ps pass
+   * - ``tests/flat/run.py --fault tests/cases/flat_clock_delay.json`` and ``flat_xbar_clock_delay.json``
+     - both faults caught, the first by the core skew, the second by the minimum of the hop from ``u_lane0``
    * - ``tests/power/run.py``
-     - PASS: 14.93% with all ``rx_losN`` high and 14.54% disabled, of 51.38 mW (Idle power; 14.86% and 14.47% in the release run); the fault case caught at synthesis in both windows; FAIL at fc2558e, 16.20% and 15.79% of 47.22 mW
+     - FAIL: 16.23% with all ``rx_losN`` high and 15.85% disabled, of 47.27 mW (Idle power); the fault case caught at synthesis in both windows
    * - ``flow/stream_gds.py`` on ``tests/cases/stream_no_layout.def``
      - fails as intended on a placed master with no layout
 
-The scan script's cut case at every level (``--cut`` without ``--level``) and the altered stitch report were last run on the placed databases of commit dbb6e15, where every level failed them in the netlist trace and in simulation.
+The scan script's cut case at every level (``--cut`` without ``--level``) was run on the same final databases, and every level failed it in the netlist trace and in simulation.
 
-A stitch report with one chain length changed by one was also tried on a copy of the top level, and the scan script failed it in the trace, the flop count and the simulation. The four-state check runs in about 3 s, the scan check in about 1.5 min for all three levels, and the other two in a few seconds each.
+The chain trace in the database was tried on three copies of the lane's final database, each with one scan connection changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - scan input of the middle flop of chain 0 left open
+     - FAIL, chain 0 breaks after flop 99 in the database trace
+   * - scan input of the first flop of chain 0 left open
+     - FAIL, 2,382 scan flops in the netlist and 2,183 on the traced chains
+   * - first flop of chain 6 fed from the middle of chain 0
+     - FAIL, chain 0 reaches two scan flops after flop 99
+
+The four-state check runs in about 3 s, the three runs of the scan check in about 1 min for all three levels, and the other two in a few seconds each.
 
 Sign-off testbench
 ------------------
@@ -415,7 +440,16 @@ Sign-off testbench
 The runs of ``otlrx_tb`` are described in the test plan. Two runs now cover the two scenarios of the deskew controller note that its models cannot show at the output, and the power-up of ``fas_llm`` now passes over false FAS patterns:
 
 - ``llm_exchange`` puts five consecutive lane IDs on each physical lane. While the port runs, the lane markers of two logical lanes ten IDs apart are exchanged at two FAS positions each and then given back. Once both streams carry the other ID, their P lies 1,020 words from that of the other 18, so every attempt to align gives up in the pass phase of the search. The burst must end after the row in progress, ``STATUS`` must show aligning and never running, and ``LANE_ID0`` to ``LANE_ID3`` must show the exchanged IDs. A physical lane that carries neither stream loses signal for 8 ``rx_clkN`` cycles during the search, which counts one ``LOS_EVENTS``, five ``OOF_EVENTS`` and no loss of alignment. Once the markers are back the port must realign, with exactly one ``LOSS_OF_ALIGNMENT`` and four ``LLM_MISMATCHES`` on each of the two streams.
-- ``los_sweep`` raises ``rx_losN`` on one physical lane for 8 ``rx_clkN`` cycles, placed so that the first ``rx_clkN`` edge that samples it falls 4 to 29 core cycles after the first word of a row. Rows start every 25 or 26 cycles, so the loss reaches the controller in every cycle of a row. Every burst must end on a whole row, and every pulse must count one ``LOS_EVENTS``, five ``OOF_EVENTS`` and one ``LOSS_OF_ALIGNMENT`` and be followed by a clean realignment. Three physical lanes carry five consecutive IDs with a gap after each, so the pulsed lane is back in frame within about 26 frames. The 26 offsets need 26 realignments, so they are split over two runs (``+sweep_from=4 +sweep_to=16`` and ``+sweep_from=17 +sweep_to=29``) of 468 us of simulated time each.
+- ``los_sweep`` raises ``rx_losN`` on one physical lane for 8 ``rx_clkN`` cycles (1 and 2 cycles for the first two pulses of each run), placed so that the first ``rx_clkN`` edge that samples it falls 4 to 29 core cycles after the first word of a row. Rows start every 25 or 26 cycles, so the loss reaches the controller in every cycle of a row. Every burst must end on a whole row, and every pulse must count one ``LOS_EVENTS``, five ``OOF_EVENTS`` and one ``LOSS_OF_ALIGNMENT`` and be followed by a clean realignment. Three physical lanes carry five consecutive IDs with a gap after each, so the pulsed lane is back in frame within about 26 frames. The 26 offsets need 26 realignments, so they are split over two runs (``+sweep_from=4 +sweep_to=16`` and ``+sweep_from=17 +sweep_to=29``) of 468 us of simulated time each.
+- ``los_sweep`` makes its first pulse one ``rx_clkN`` cycle long and its second two, and reads ``IN_FRAME`` back to back around every pulse. The lane's five bits must fall together once and stay low, and ``OOF_EVENTS`` must count one per stream. ``rx_losN`` changes 20 ps after the ``rx_clkN`` edge, because the lane samples it on a gated copy of the clock that rises a delta later and would otherwise take it in the edge that drove it. The two-cycle pulse starts where its first sampling edge falls in the first quarter of a core cycle, where the lane's crossing of it takes longest. With the RTL of commit 43337e3 both halves fail at their first pulse, with ``IN_FRAME`` back at 000fffff 7 and 8 cycles after the rise, and a two-cycle pulse alone leaves ``OOF_EVENTS`` at 2.
+- ``lane_los`` takes the lead back from 65 words in two steps. The first stops the ``rx_validN`` gaps, sets every lane clock to 1.4306 ns and leaves the last stream 448 periods less one core cycle (640.02 ns) behind the first. The leading lane then overruns one cycle after the last one fills at any R, and the port must align at once with a row in its first cycle in running. ``LOSS_OF_ALIGNMENT`` must lie between the periods of running that ended and all that left rows at the port, and ``STATUS`` must never read running without a row at the port from 100 cycles before to 16 after. With the RTL of commit 43337e3 every attempt there enters running a cycle before its first row and leaves at once, and the run fails with ``LOSS_OF_ALIGNMENT`` at 6 against one period of running. With that check left out, a ``STATUS`` read of 000000c0 with no row nearby fails it.
+
+These checks have known limits:
+
+- ``STATUS`` is read every other cycle, so a running state of one cycle is seen about half the time in each attempt. On the RTL of commit 43337e3 it was seen.
+- The entry race of ``lane_los`` rests on the bench's model of when each byte arrives, and a tie within 1 ps at a clock edge could move it by a cycle. The result is fixed for seed 1.
+- The false return to frame after a two-cycle pulse lasts one cycle, so whether an ``IN_FRAME`` read sees it depends on the phase. The ``OOF_EVENTS`` count fails in every case.
+- ``idle_timing`` takes the drain as 34 cycles, which holds at slice widths 32 to 42. At width 48, where the drain is 33 cycles, the run fails, so the bench serves the planned width and not the whole parameter range.
 - ``fas_llm`` starts with false FAS patterns (F6 F6 28 28 and a marker) in the payload of the first frame, on the two lanes whose first real FAS comes earliest. Both lanes start confirming at the false position and so miss their first real FAS. One finds no pattern 16,320 bytes on, and the other finds it with a marker of 240 or more, so both go out of frame. ``IN_FRAME`` must show both out of frame 23 frames in, and the first burst waits until both have confirmed at their real FAS.
 
 All ten runs pass with ``signoff run signoff/otlrx.toml -D views=rtl --only lock,design,bench`` (at ``-j 4``, with other jobs on the machine):

@@ -376,3 +376,13 @@ Every run at 4 threads (the top's stages at 8 from the top closing run), SS corn
      - 0
      - 1,918 (lane), 3,800 (crossbar), 2,554 (top)
      - ``partition_trees.rst``
+   * - clean build of ac496f8, signed off again at da6b2f9
+     - all three
+     - sign-off and own checks; flat minimum budgets and idle power missed
+     - +15.3 (lane), +2.5 (crossbar), +34.9 (top)
+     - 0
+     - +0.5 (lane), +2.5 (crossbar), +11.2 (top)
+     - 0
+     - 0
+     - 1,923 (lane), 3,800 (crossbar), 2,564 (top)
+     - ``counting_faults.rst``
