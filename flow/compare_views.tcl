@@ -25,6 +25,7 @@ if {$session_kind eq "flat"} {
   set stage final
   set measure_clocks 0
   set measure_budgets 0
+  set measure_minimums 0
   source $root/tests/flat/flat.tcl
   cd $root
 }

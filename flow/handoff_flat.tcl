@@ -24,6 +24,7 @@ lappend spefs u_xbar [file normalize build/otl_xbar/6_final.spef]
 set clock_ports {otl_lane {clk rx_clk} otl_xbar {clk}}
 set measure_clocks 1
 set measure_budgets 0
+set measure_minimums 0
 
 foreach name {summary.rpt setup_paths.rpt hold_paths.rpt excerpt.rpt} {
   file delete $out/$name
