@@ -89,4 +89,4 @@ The hop itself holds: its worst lane 2 bit has 49.6 ps of flat hold slack, becau
 Not run
 -------
 
-The release bars (``--release``) were not run on this build. ``make -j2 handoff`` at commit da6b2f9 stopped in its flat sessions and its view comparison, which read the flat check's script without the new minimum-budget switch (``can't read "measure_minimums"``). Commit d342391 sets it off there. The hand-off views and the flat excerpt in ``runs/otlrx_flat_timing.txt`` were therefore not regenerated from this build.
+The release bars (``--release``) were not run on this build. ``make -j2 handoff`` at commit da6b2f9 stopped in its flat sessions and its view comparison, which read the flat check's script without the new minimum-budget switch (``can't read "measure_minimums"``). Commit d342391 sets it off there, and ``make -j2 handoff`` at that commit then wrote the hand-off views of this build (186 view rows compared with flat timing, 228 over 5 ps, no one-sided pin). ``make flat-excerpt`` wrote ``runs/otlrx_flat_timing.txt`` from it.
