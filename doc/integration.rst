@@ -36,7 +36,7 @@ Hand-off views
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The kit has one set of extraction rules, so the three SPEF files of a level are the same extraction. Each Liberty view is written in a session of its own corner from the func constraints without the port driving cell, and the view of ``otlrx`` reads its partitions' views of the same corner. The constraints are written by the timer from the files of the flow, with every port delay resolved to the register clock pin nearest the mean clock arrival, so they need nothing from the build machine.
 
-The committed pin tables ``doc/pins/LEVEL.csv`` are made by ``make pin-orders``. They hold the tables of the release run (commit f9830bc).
+The committed pin tables ``doc/pins/LEVEL.csv`` are made by ``make pin-orders``. They hold the tables of the clean build of commit ac496f8, which is handed off. Its pins stand where the release run (commit f9830bc) put them.
 
 The SRAM (``fakeregfile_64x64``, 20 instances) has no layout in the kit and is an empty cell in every GDS. The chip merge must supply its layout.
 
@@ -66,7 +66,7 @@ The outline is fixed at 329.184 x 168.480 um. The LEF obstructs M1 to M9 over th
 
 The SerDes pins of lane N lie under partition ``u_laneN``, so the PHY's lane N belongs below that span. The pin tables give every pin with its side, layer, order along the side and the centre of its shape. Order counts from the west on the north and south edges and from the south on the east and west edges. Supply straps have the side ``area``.
 
-Pin spans of the release run, centres in um (``make pin-orders``):
+Pin spans, centres in um (``make pin-orders``):
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ The five clocks are asynchronous to each other in func. Every clock must keep ru
 
 The port delays of the management and output streams count from the mean arrival of ``clk`` at the top's own registers. The chip's tree should therefore treat the ``clk`` pin as a sink with that arrival as its insertion, so that the ring and the FEC decoder are clocked with the block's registers. The SerDes inputs count from ``rx_clkN`` at the pin, because the PHY forwards that clock with its data, and need no insertion from the chip.
 
-Clock arrival of the working build of commit fc2558e, whose partitions have clock trees of fixed depth (``runs/partition_trees.rst``; the release run's figures are in ``runs/release_1_0.rst``), from the clock pin to the registers:
+Clock arrival of the build that is handed off, the clean build of commit ac496f8 (``runs/counting_faults.rst``), from the clock pin to the registers:
 
 .. list-table::
    :header-rows: 1
@@ -125,41 +125,41 @@ Clock arrival of the working build of commit fc2558e, whose partitions have cloc
      - FF
      - Run
    * - ``clk``, mean arrival at the top's own registers (insertion to present)
-     - 277.2 ps
-     - 205.1 ps
-     - 164.2 ps
+     - 291.0 ps
+     - 215.0 ps
+     - 172.3 ps
      - ``make signoff-otlrx``
    * - ``clk``, latest arrival at any flop or SRAM of the assembled design
-     - 350.6 ps
+     - 343.7 ps
      -
-     - 237.0 ps
+     - 224.3 ps
      - ``python3 tests/flat/run.py``
    * - ``clk``, skew over the flops of the assembled design
-     - 68.3 ps
+     - 55.3 ps
      -
-     - 71.5 ps
+     - 52.4 ps
      - ``python3 tests/flat/run.py``
    * - ``rx_clkN``, latest arrival
-     - 220.0 ps
+     - 220.1 ps
      -
      - 127.8 ps
      - ``python3 tests/flat/run.py``
    * - ``rx_clkN``, skew
-     - 5.9 ps
+     - 6.2 ps
      -
      - 5.2 ps
      - ``python3 tests/flat/run.py``
 
-The flat report of the hand-off gives the same skew and insertion. The clock tree arcs in the Liberty of ``otlrx`` leave out the insertion inside the partitions. In the hand-off of commit ae0ced0 they read 69 to 323 ps on ``clk`` at SS and 22 to 26 ps on ``rx_clkN`` (``otlrx_SS.lib``, written by ``flow/handoff_views.tcl`` as ``make handoff`` runs it), so the chip's tree must take the table above instead. The port arcs of the Liberty are complete and count from the pin. A ring that is not clocked with the block's registers sees their insertion as a hold requirement, up to 172.6 ps after the ``clk`` edge at ``mgmt_in_data[17]`` at SS and 121.5 ps at FF in the same views.
+The flat report of the hand-off gives the same skew and insertion. The clock tree arcs in the Liberty of ``otlrx`` leave out the insertion inside the partitions and do not give the arrival at the top's registers either. In the hand-off of this build they read 63 to 291 ps on ``clk`` at SS, with the rising maximum (63.2 ps) under the rising minimum (72.4 ps), 43 to 55 ps at FF, and 22 to 26 ps on ``rx_clkN`` at SS (``otlrx_SS.lib`` and ``otlrx_FF.lib``, written by ``flow/handoff_views.tcl`` as ``make handoff`` runs it). The chip's tree must therefore take the table above instead. The port arcs of the Liberty are complete and count from the pin. A ring that is not clocked with the block's registers sees their insertion as a hold requirement, up to 173.2 ps after the ``clk`` edge at ``mgmt_out_ready`` at SS and 115.6 ps at FF in the same views.
 
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS``, at 0.70 V at TT. Each is a pin of 30 straps on M9, 1.6 um wide, at a pitch of 10.8 um. ``VSS`` straps are centred at x 6.696 um and every 10.8 um on and run from y 0.261 to 168.470 um, and ``VDD`` straps lie 3.2 um east of them and run from y 0.261 to 168.219 um (pin table of the release run, ``make pin-orders``). The partitions take their supply from the top's grid through their own M6 pins.
+The block has one supply, ``VDD`` and ``VSS``, at 0.70 V at TT. Each is a pin of 30 straps on M9, 1.6 um wide, at a pitch of 10.8 um. ``VSS`` straps are centred at x 6.696 um and every 10.8 um on and run from y 0.261 to 168.470 um, and ``VDD`` straps lie 3.2 um east of them and run from y 0.261 to 168.219 um (pin table, ``make pin-orders``). The partitions take their supply from the top's grid through their own M6 pins.
 
 We planned the static drop inside the block at 3% per rail, measured from its M9 pins with ideal supplies, as 1% inside a partition and 2% in the top. Whatever the chip's own grid drops up to the M9 pins comes on top of it.
 
-Power and drop of the release run follow. The power of each level is from the workload run at TT in func. The SRAMs, whose typical-only model gives about 41 mW per lane, are part of every figure but the crossbar's, so those figures are estimates.
+Power and drop of the build that is handed off, the clean build of commit ac496f8, follow. The power of each level is from the workload run at TT in func. The SRAMs, whose typical-only model gives about 41 mW per lane, are part of every figure but the crossbar's, so those figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -168,28 +168,28 @@ Power and drop of the release run follow. The power of each level is from the wo
      - Value
      - Run
    * - Power of ``otlrx`` (estimate)
-     - 212.7 mW
+     - 208.6 mW
      - ``make signoff-otlrx``
    * - Current per rail, ``VDD`` in and ``VSS`` out (estimate)
-     - 304 mA (212.7 mW at 0.70 V)
+     - 298 mA (208.6 mW at 0.70 V)
      - ``make signoff-otlrx``
    * - Power of one lane (estimate)
-     - 48.2 mW
+     - 47.4 mW
      - ``make signoff-otl_lane``
    * - Power of the crossbar
-     - 12.4 mW
+     - 11.4 mW
      - ``make signoff-otl_xbar``
    * - Static drop of ``otlrx``, ``VDD`` and ``VSS`` (estimate)
-     - 1.36% (9.5 mV) and 1.52% (10.7 mV) at ``u_lane2``, against 2% in sign-off and 3% planned for the block
+     - 1.34% (9.4 mV) and 1.50% (10.5 mV) at ``u_lane2``, against 2% in sign-off and 3% planned for the block
      - ``make signoff-otlrx``
    * - Static drop inside a lane, ``VDD`` and ``VSS`` (estimate)
      - 0.46% and 0.44% at an SRAM, against 1%
      - ``make signoff-otl_lane``
    * - Static drop inside the crossbar, ``VDD`` and ``VSS``
-     - 0.43% and 0.29%, against 1%
+     - 0.53% and 0.34%, against 1%
      - ``make signoff-otl_xbar``
 
-The top's drop and a lane's own drop add up to 1.99% of the supply, within the 3% planned for the block.
+The top's drop and a lane's own drop add up to 1.96% of the supply, within the 3% planned for the block.
 
 Resets
 ------
@@ -274,7 +274,7 @@ The block has 78 chains behind ``scan_in[77:0]`` and ``scan_out[77:0]``, with on
      - crossbar, chains 0 to 17
      - ``clk``
 
-Chain lengths of the release run, the same in every lane:
+Chain lengths of the clean build of commit ac496f8, the same in every lane:
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +348,7 @@ Delays outside the block count from the mean clock arrival at the top's register
 Partition views
 ---------------
 
-The flow and sign-off time the top with each partition as its Liberty view, and flat timing of the assembled design is the reference. The views leave out the 5% derates inside the partition, and their input checks take no transition table, so a slow edge at a partition pin is not seen. Through the partition pins the views therefore read more slack than flat timing, by up to 43.2 ps of setup and 26.4 ps of hold at SS, leaving out ``rx_rst_nN``, whose paths the SDC bounds by a maximum delay alone (``otlrx_views_against_flat.rpt`` of the release run, written by ``flow/compare_views.py`` as ``make handoff`` runs it). 227 of 372 figures differ by more than 5 ps. The hand-off of the working build of commit ae0ced0, whose top has the new clock trunk, reads up to 50.5 ps of setup (``slice_data`` into ``u_lane0``) and 25.7 ps of hold at SS on the same terms, and that of commit fc2558e, whose partitions have fixed-depth clock trees, up to 52.6 ps of setup (``slice_data`` into ``u_lane0`` at SS) and 28.3 ps of hold (``out_valid`` of ``u_xbar`` at FF). The largest differences by port group in the release run:
+The flow and sign-off time the top with each partition as its Liberty view, and flat timing of the assembled design is the reference. The views leave out the 5% derates inside the partition, and their input checks take no transition table, so a slow edge at a partition pin is not seen. In the hand-off of the clean build of commit ac496f8 the views therefore read more slack than flat timing through the partition pins, by up to 55.4 ps of setup (``slice_data`` of ``u_lane0`` into the crossbar) and 24.0 ps of hold (``out_data`` of ``u_xbar``) at SS, and 12.4 ps of hold at FF (``rst_n`` of ``u_lane0``). ``rx_rst_nN`` is left out of these figures, because the SDC bounds its paths by a maximum delay alone (``otlrx_views_against_flat.rpt``, written by ``flow/compare_views.py`` as ``make handoff`` runs it). 228 of 372 figures differ by more than 5 ps. The largest differences by port group:
 
 .. list-table::
    :header-rows: 1
@@ -357,35 +357,38 @@ The flow and sign-off time the top with each partition as its Liberty view, and 
      - SS setup, view against flat
      - FF hold, view against flat
    * - ``rx_data`` of every lane
-     - 678.1 against 652.2 ps
-     - 25.5 against 14.1 ps
+     - 677.8 against 651.9 ps
+     - 25.6 against 14.2 ps
    * - ``rx_rst_n`` of every lane
-     - 947.0 against 789.5 ps
+     - 947.4 against 789.9 ps
      - untimed
    * - ``slice_data`` of ``u_lane0``, ``stream_data`` of ``u_xbar``
-     - 498.7 against 455.4 ps
-     - 6.5 and 10.9 ps more
-   * - ``rd_addr`` of ``u_lane2`` and ``rd_pos`` of ``u_lane3``
-     - 489.5 against 460.0 ps, 448.2 against 415.5 ps
-     - 6.1 and 2.7 ps more
+     - 419.9 against 364.4 ps
+     - 2.7 and 9.8 ps more
+   * - ``rd_pos`` of ``u_lane2`` and ``rd_addr`` of ``u_lane3``
+     - 517.5 against 484.7 ps, 540.5 against 509.7 ps
+     - within 3.4 ps
    * - ``avail`` and ``overrun`` of ``u_lane2``
-     - within 1.4 ps
-     - 11.9 against 4.5 ps, 14.3 against 7.1 ps
+     - within 2.0 ps
+     - 25.5 against 17.4 ps, 25.1 against 16.9 ps
    * - ``gate_en`` of ``u_lane0`` and ``u_lane3``
-     - 40.9 and 39.9 ps more
-     - 10.3 and 12.6 ps less (the view is pessimistic)
+     - 44.1 and 41.8 ps more
+     - 11.9 and 11.0 ps less (the view is pessimistic)
+   * - ``rst_n`` of ``u_lane0``
+     - 224.3 against 201.4 ps
+     - 43.4 against 31.1 ps
    * - ``out_data`` of ``u_xbar``
-     - 282.6 against 244.0 ps
-     - 66.6 against 58.7 ps
+     - 232.6 against 240.4 ps (the view is pessimistic)
+     - 67.0 against 56.8 ps
 
 The views are written from the func constraints, in which the scan ports are out of timing, so they carry no arcs at any scan pin. The top's shift timing through a partition therefore rests on that partition's own scan budget, and flat timing checks it (plan, Partition budgets).
 
-Every flat figure meets its check, so the block's timing holds. A chip flow that times ``otlrx`` through the partition views should keep margin of this size at the partition pins, or time the block flat.
+Flat setup and hold meet at SS and FF in both modes, so the block's timing holds, although six of the partitions' minimum budgets miss (Open items). A chip flow that times ``otlrx`` through the partition views should keep margin of this size at the partition pins, or time the block flat.
 
 Open items
 ----------
 
-The block is not signed off, because core clock insertion across the hierarchy misses the plan's limit. Release 1.0 is commit f9830bc. One ``make signoff`` from a clean checkout of it rebuilt every level to GDS and ended in SIGNOFF PASS at all three levels, and each level passed ``signoff run --release`` as well (``runs/release_1_0.rst``).
+The block is not signed off, because two of the project's own checks miss on the build that is handed off, the clean build of commit ac496f8. Every level of that build ends in SIGNOFF PASS. Its hand-off was made by ``make -j2 handoff`` at commit d342391 on the databases of that build, and again from a second clean build at commit ed7663e, whose layout inputs are the same, with the same results. The figures in these notes come from that second run (``runs/counting_faults.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -395,21 +398,32 @@ The block is not signed off, because core clock insertion across the hierarchy m
      - Limit
      - Run
    * - sign-off of ``otl_lane`` and ``otl_xbar``
-     - PASS at fc2558e (setup +2.7 and +2.5 ps, hold +3.3 and +2.5 ps, drop 0.46% and 0.53%); release 1.0 PASS (setup +22.3 and +19.5 ps, hold +6.0 and +2.7 ps)
+     - PASS (setup +15.3 and +2.5 ps, hold +0.5 and +2.5 ps, drop 0.46% and 0.53%)
      - PASS
      - ``make signoff-otl_lane``, ``make signoff-otl_xbar``
    * - sign-off of ``otlrx``
-     - PASS at fc2558e (setup +24.4 ps, hold +9.5 ps, drop 1.50%, worst slew 186.8 ps at ``u_lane0/clk``); release 1.0 PASS (setup +38.6 ps, hold +10.2 ps, drop 1.52%, worst slew 165.8 ps)
+     - PASS (setup +34.9 ps, hold +11.2 ps, drop 1.50%, worst slew 166.9 ps at ``u_lane0/clk``)
      - PASS
      - ``make signoff-otlrx``
    * - core clock insertion across the hierarchy
-     - 350.6 ps at SS, at a register of lane 0, on the working build of fc2558e (366.5 ps at 76fd878, 395.3 ps in release 1.0)
+     - 343.7 ps at SS, at a register of the crossbar
      - 350 ps
      - ``python3 tests/flat/run.py``
+   * - idle standard-cell power at TT (estimate)
+     - 16.23% with every ``rx_losN`` high and 15.85% disabled, of 47.27 mW at full load (missed)
+     - 15%
+     - ``python3 tests/power/run.py``
+   * - the top's share of the partitions' minimum budgets at FF
+     - six misses: -16.4 ps on the hop from lane 2 to the crossbar, and -8.5 to -8.6 ps at the SerDes inputs of the four lanes (missed)
+     - 0 ps
+     - ``python3 tests/flat/run.py``
+
+Flat hold is clean where the minimum budgets miss (+6.2 ps at FF over the assembled design, and 49.6 ps on the worst bit from lane 2 to the crossbar), so the misses are of the budgets, not of the timing. They matter to a chip flow that re-times or re-lays a partition against its budget alone. The idle figure is almost all the top's never-gated ``clk`` branch and its register file (6.88 mW of 7.67 mW).
 
 Not checked or not yet made:
 
 - The SRAM is an empty cell in every GDS, and the kit has no antenna rules.
 - Every figure through an SRAM path, and every power and drop figure that includes a lane, rests on the SRAM's typical-only model.
 - The clock tree arcs in the Liberty of ``otlrx`` leave out the insertion inside the partitions (Clocks).
-- ``make -j2 handoff`` ran as one target on the databases of the working build of commit fc2558e, and the figures above come from it and from the runs named. Its stages were reused from earlier builds with the same inputs, and no clean ``make signoff`` of it has been run.
+- The partition views are optimistic at the partition pins and carry no scan arcs (Partition views).
+- ``signoff run --release`` was not run on this build.

@@ -385,7 +385,7 @@ Clocking
 
 The five clocks are asynchronous to each other. Setup is met at SS (0.63 V, 100 C), and hold at SS and at FF. The SRAM Liberty has a single typical table, so every figure on an SRAM path at SS or FF is an estimate. Every crossing goes through ``otl_sync`` or the lane FIFO and is bounded by one core period.
 
-Core skew is held within 100 ps across the hierarchy and core insertion delay within 350 ps at SS. The ``clk`` pin near the middle of the north edge reaches the far lane corners in about 315 um. The insertion delay is published in the integration notes, because the port budgets of the output and management streams count from the clock at the registers. Below each partition's core clock gate the builder's tree is replaced by one of fixed depth built by query (``flow/cts.tcl``): leaves of at most 24 registers, mids of at most 12 leaves and a root beside the gate. At the top the builder's trunk is changed after it runs (``flow/top_trunk.tcl``): the crossbar and lanes 1 and 2, whose pins lie within 115 um of the ``clk`` pin, get a branch of their own from the port with a buffer beside each partition pin, lanes 0 and 3 are taken past the delay buffers that the builder added above them, and the chains of buffers above the top's own registers and clock gates are cut back to the latest partition register, once on placement parasitics and again in the ECO stage on extracted ones. The far lanes' pins hang on the builder's first trunk net, whose driver is a BUFx24. Release 1.0 measured 62.9 ps of skew and 395.3 ps of insertion at SS (``runs/release_1_0.rst``), and commit 76fd878, with the new trunk alone, 64.5 ps and 366.5 ps (``runs/clean_head.rst``). With the fixed partition trees the working build of commit fc2558e measures 68.3 ps and 350.6 ps, so the insertion limit is still missed by 0.6 ps, at lane 0, whose pin comes 60 ps after the trunk buffer over a leaf net of about 150 um (``runs/partition_trees.rst``).
+Core skew is held within 100 ps across the hierarchy and core insertion delay within 350 ps at SS. The ``clk`` pin near the middle of the north edge reaches the far lane corners in about 315 um. The insertion delay is published in the integration notes, because the port budgets of the output and management streams count from the clock at the registers. Below each partition's core clock gate the builder's tree is replaced by one of fixed depth built by query (``flow/cts.tcl``): leaves of at most 24 registers, mids of at most 12 leaves and a root beside the gate. At the top the builder's trunk is changed after it runs (``flow/top_trunk.tcl``): the crossbar and lanes 1 and 2, whose pins lie within 115 um of the ``clk`` pin, get a branch of their own from the port with a buffer beside each partition pin, lanes 0 and 3 are taken past the delay buffers that the builder added above them, and the chains of buffers above the top's own registers and clock gates are cut back to the latest partition register, once on placement parasitics and again in the ECO stage on extracted ones. The far lanes' pins hang on the builder's first trunk net, whose driver is a BUFx24. The clean build of commit ac496f8, which is handed off, measures 55.3 ps of skew and 343.7 ps of insertion at SS, at a register of the crossbar (``runs/counting_faults.rst``). The trunk and the fixed partition trees brought insertion from 395.3 ps in release 1.0 to within the limit (``runs/clean_head.rst``, ``runs/partition_trees.rst``).
 
 Clock gates sit at the root of each branch, each an ``otl_clock_gate``. Every gated register sees exactly one gate and no gate is nested:
 
@@ -517,6 +517,6 @@ The RTL is frozen from the commit that adds this section. Every level has been t
 
 The outline is fixed with the RTL. The die is 329.184 x 168.480 um (55,460.9 um2, 1.95:1), with the lanes at 80.352 x 97.200 um, the crossbar at 110.592 x 60.480 um, 1.7 um between lanes and an 8.89 um channel under the crossbar (Floorplan). This die area is the goal to hold on ``die_area_um2``.
 
-Release 1.0 is commit f9830bc, on the frozen RTL. One ``make signoff`` from a clean checkout of it ended in SIGNOFF PASS at all three levels, and each level passed ``signoff run --release``. The design is not signed off, because core insertion across the hierarchy misses its limit (Clocking). Since the release the top's clock trunk, the partitions' clock trees, the ECO stages and the lane's shift budget at its scan inputs have changed, on the same RTL.
+Release 1.0 is commit f9830bc, on the frozen RTL. One ``make signoff`` from a clean checkout of it ended in SIGNOFF PASS at all three levels, and each level passed ``signoff run --release``. Since the release the top's clock trunk, the partitions' clock trees, the ECO stages and the lane's budgets at its scan inputs and outputs have changed. Commit ac496f8 changed the RTL to mend two counting faults, a short loss of signal that took ``IN_FRAME`` down twice and an overrun in the cycle that entered running that counted a loss of alignment, each with a bench check that fails on the old RTL (``runs/counting_faults.rst``). The clean build of that commit signs off at every level, but the design is not signed off, because idle power misses its limit (16.23% and 15.85% against 15%) and the flat timing check finds six misses of the partitions' minimum budgets (Partition budgets).
 
 The last RTL changes before the freeze were to assertions only (they arm after eight cycles of reset, because flops power up at any value), and they leave every synthesized netlist as it was.

@@ -90,3 +90,35 @@ Not run
 -------
 
 The release bars (``--release``) were not run on this build. ``make -j2 handoff`` at commit da6b2f9 stopped in its flat sessions and its view comparison, which read the flat check's script without the new minimum-budget switch (``can't read "measure_minimums"``). Commit d342391 sets it off there, and ``make -j2 handoff`` at that commit then wrote the hand-off views of this build (186 view rows compared with flat timing, 228 over 5 ps, no one-sided pin). ``make flat-excerpt`` wrote ``runs/otlrx_flat_timing.txt`` from it.
+
+The build repeated
+------------------
+
+The databases of this build were no longer on the build machine when the integration notes were brought up to it, so ``make signoff`` and then ``make -j2 handoff`` ran again from an empty folder on a clean clone of commit ed7663e, whose layout inputs are those of ac496f8, at the same thread counts. Every figure above came out the same, and so did the pin tables and ``runs/otlrx_flat_timing.txt``. The hand-off figures that the integration notes take from this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Mean ``clk`` arrival at the top's own registers
+     - 291.0, 215.0 and 172.3 ps at SS, TT and FF
+     - clocks check of ``make signoff-otlrx``
+   * - Static drop of the top, ``VDD`` and ``VSS``
+     - 1.34% (9.4 mV) and 1.50% (10.5 mV) at ``u_lane2``
+     - ir check of ``make signoff-otlrx``
+   * - Static drop of the lane and the crossbar, ``VDD`` and ``VSS``
+     - 0.46% and 0.44%, 0.53% and 0.34%
+     - ir checks of the partitions' sign-off
+   * - Clock tree arcs of ``otlrx_SS.lib``
+     - 63 to 291 ps on ``clk``, 22 to 26 ps on ``rx_clkN``
+     - ``make handoff``
+   * - Largest hold requirement at a ring input
+     - 173.2 ps at SS and 115.6 ps at FF, at ``mgmt_out_ready``
+     - ``make handoff``
+   * - Views against flat, largest difference
+     - 55.4 ps of setup at SS, 24.0 ps of hold at SS, 12.4 ps at FF, leaving out ``rx_rst_nN``
+     - ``otlrx_views_against_flat.rpt``
+
+In the rising edge the clock tree arcs of the SS view give a maximum (63.2 ps) under the minimum (72.4 ps), and at FF the maximum is 43 to 44 ps, far under the 172.3 ps mean arrival. The arcs are written by OpenSTA's ``write_timing_model`` and are not read by the flow or sign-off, so they are left as written, and the integration notes give the table of arrivals instead.
