@@ -386,3 +386,13 @@ Every run at 4 threads (the top's stages at 8 from the top closing run), SS corn
      - 0
      - 1,923 (lane), 3,800 (crossbar), 2,564 (top)
      - ``counting_faults.rst``
+   * - trial with counter clock gates and wider lane minimums (not on main)
+     - all three
+     - sign-off and own checks; top sign-off failed on lane 3's clock, idle power met
+     - +1.7 (lane), +2.4 (crossbar), top failed
+     - 0
+     - +1.3 (lane), +2.2 (crossbar), -5.6 (top)
+     - 0
+     - 0
+     - 1,977 (lane), 3,800 (crossbar), 2,710 (top)
+     - ``counter_gating_trial.rst``
