@@ -1,7 +1,7 @@
 Counter clock gates and wider lane minimums, a trial
 =====================================================
 
-The clean build of commit ac496f8 misses two of the project's own checks: idle power (16.23% and 15.85% of full load, against 15%) and six of the partitions' minimum budgets in flat timing. We tried one change for each, together, in a build from an empty folder on a branch. It did not become the build that is handed off, because its top failed sign-off on its clock trunk. Nothing of it is on main. This record gives what it showed.
+The clean build of commit ac496f8 misses two of the project's own checks: idle power (16.23% and 15.85% of full load, against 15%) and six of the partitions' minimum budgets in flat timing. We tried one change for each, together, in a build from an empty folder on a branch. It did not become the build that is handed off. The first build's top failed sign-off on its clock trunk, and a second build with a new trunk signed off at every level but missed core insertion. Nothing of it is on main. This record gives what the two builds showed.
 
 What was tried
 --------------
@@ -56,7 +56,42 @@ With 71 more clock gates the tree builder laid out its trunk differently, and it
 
 Sign-off of the top found 42 hold misses at FF (worst -5.6 ps, into the counter flops, whose clock now comes through a gate), lane 3's clock pin at 378 ps of slew, and the management port registers 50.3 ps from the mean clock arrival of the top's registers, against 44.4 ps. Flat timing gave 469.5 ps of core insertion and 178.1 ps of skew, and lane 3's ``gate_en`` and ``rst_n`` minimums missed by 34.0 and 18.3 ps, all from lane 3's late clock.
 
+Second build: every block fed from the port
+-------------------------------------------
+
+``flow/top_trunk.tcl`` then gave lanes 0 and 3 a branch of their own from the port as well, as the crossbar and lanes 1 and 2 already had. That is 193 um of wire from the root buffer at the port to the pin buffer beside each far lane. The partitions were reused, and the top was laid out again from its clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ac496f8
+     - Second build
+   * - ``otlrx`` sign-off
+     - PASS, setup +34.9 ps, hold +11.2 ps, 208.6 mW
+     - PASS (29), setup +30.8 ps, hold +6.9 ps, 206.5 mW (estimate)
+   * - Port registers from the mean ``clk`` arrival at SS
+     - 9.0 ps, mean 291.0 ps
+     - 10.1 ps, mean 308.1 ps
+   * - Flat timing
+     - 6 misses, all minimum budgets
+     - 1 miss: core insertion 377.4 ps at SS against 350 ps, at a register of lane 3
+   * - Flat setup (func SS) and hold (FF)
+     - +12.5 ps, +6.2 ps
+     - +22.7 ps, +2.1 ps
+   * - Core skew at SS
+     - 55.3 ps
+     - 81.0 ps
+   * - Idle power (estimates)
+     - 16.23% and 15.85% of 47.27 mW
+     - 12.09% and 11.69% of 45.27 mW, POWER PASS
+   * - Every minimum budget
+     - 6 misses
+     - met; smallest margins 10.7 ps (lane 2 to the crossbar) and 7.4 ps (crossbar ``rst_n``)
+
+The scan check, the four-state reset check, the SLVT share (1.4% of the assembled design) and the channel check passed as well. At FF the far lanes' mean clocks are 203.9 and 217.0 ps, against 175.3 and 176.1 ps for lanes 1 and 2 and 196.6 ps for the crossbar. Lane 3's pin comes 134.8 ps after the port, 43 ps later than lane 2's, and its latest register sets the insertion. The 193 um leaf nets from the port are slower than the builder's trunk was at lane 3 in ac496f8.
+
 Still open
 ----------
 
-The next trial feeds every block's clock pin from the port, as the crossbar and lanes 1 and 2 already are, so that no partition hangs on the builder's trunk. Two risks are not yet measured. The gated counters move the mean clock arrival of the top's registers later, and the port registers must stay within 44.4 ps of that mean. The lane's setup margin at sign-off, 1.7 ps, is thin.
+The far lanes need a faster branch, for example a repeater halfway along each 193 um net or the root buffer moved towards them, to bring lane 3's latest register about 30 ps earlier. Flat hold at FF (+2.1 ps) and the lane's setup at sign-off (+1.7 ps) are thin in this trial.

@@ -396,3 +396,13 @@ Every run at 4 threads (the top's stages at 8 from the top closing run), SS corn
      - 0
      - 1,977 (lane), 3,800 (crossbar), 2,710 (top)
      - ``counter_gating_trial.rst``
+   * - second build of that trial, every block's clock fed from the port (not on main)
+     - ``otlrx``
+     - sign-off and own checks; flat insertion 377.4 ps (missed), idle power and every minimum budget met
+     - +30.8 (top)
+     - 0
+     - +6.9 (top)
+     - 0
+     - 0
+     - 2,660 (top)
+     - ``counter_gating_trial.rst``

@@ -41,8 +41,8 @@ Every figure comes from `make signoff` at commit da6b2f9 on the clean build of c
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
-- **Idle power.** 16.23% with every `rx_losN` high and 15.85% disabled, against 15%. The idle power is unchanged (7.67 mW), but full load fell from 51.38 to 47.27 mW with the partitions' fixed-depth clock trees. Almost all of the idle power is the top's never-gated `clk` branch and its register file (`idle_power`, `runs/partition_trees.rst`). A trial build with a clock gate in each of the register file's counters read 11.99% and 11.59%, but its top failed sign-off on its clock trunk, so it is not on main (`runs/counter_gating_trial.rst`).
-- **Minimum budgets of the partition ports.** The hop from lane 2 to the crossbar reads -16.4 ps against 0, because the top's wiring there is 1.0 ps and lane 2's mean clock at FF is 17.4 ps ahead of the crossbar's. The SerDes inputs of every lane read -8.6 ps at the pin, because the top's `rx_clkN` buffer delays the clock more than the data. Flat hold is clean (+6.2 ps), and these budgets were set after the layout was made, so the next layout needs a larger lane output minimum and a SerDes input minimum of -10 ps (`flat_min_budgets`, design plan, Partition budgets). In the same trial a 60 ps lane output minimum and a -25 ps SerDes input minimum left 14.2 and 16.4 ps to spare on these budgets.
+- **Idle power.** 16.23% with every `rx_losN` high and 15.85% disabled, against 15%. The idle power is unchanged (7.67 mW), but full load fell from 51.38 to 47.27 mW with the partitions' fixed-depth clock trees. Almost all of the idle power is the top's never-gated `clk` branch and its register file (`idle_power`, `runs/partition_trees.rst`). A trial with a clock gate in each of the register file's counters read 12.09% and 11.69% and signed off at every level, but it missed core insertion in flat timing (377.4 ps against 350 ps), so it is not on main (`runs/counter_gating_trial.rst`).
+- **Minimum budgets of the partition ports.** The hop from lane 2 to the crossbar reads -16.4 ps against 0, because the top's wiring there is 1.0 ps and lane 2's mean clock at FF is 17.4 ps ahead of the crossbar's. The SerDes inputs of every lane read -8.6 ps at the pin, because the top's `rx_clkN` buffer delays the clock more than the data. Flat hold is clean (+6.2 ps), and these budgets were set after the layout was made, so the next layout needs a larger lane output minimum and a SerDes input minimum of -10 ps (`flat_min_budgets`, design plan, Partition budgets). In the same trial a 60 ps lane output minimum and a -25 ps SerDes input minimum met every minimum budget.
 - **Thin slack.** The lane's sign-off hold slack is +0.5 ps, and the crossbar ends at +2.5 ps of setup and of hold (`runs/counting_faults.rst`).
 - **SRAM power in the lane limits.** The locked limits add 2 mW to each SRAM on top of its view's own power, where the requirements count 2 mW per SRAM. IR passes either way (`limit_sram_power`, a possible misstatement in the limits).
 - **Partition views.** The partitions' Liberty views omit the 5% derates, so the top's timing through them reads up to 55.4 ps more setup slack than flat timing in the hand-off of ac496f8 (157.5 ps on `rx_rst_nN`, whose paths the SDC bounds by a maximum delay alone), and they carry no arcs at the scan pins. Flat timing is the reference (doc/integration.rst, Partition views).
