@@ -89,10 +89,11 @@ model:
 # What signoff does not judge: a four-state reset simulation, a shift
 # through every scan chain, the SLVT share, the plain channel widths, flat
 # timing across the levels with the partition budgets in every placement,
-# and the idle to full-load power ratio. Each has a bad input that it must
-# fail on; a faulted run passes only when the fault is caught.
-.PHONY: own-checks xcheck scan-check vt-share channels flat-timing idle-power
-own-checks: xcheck scan-check vt-share channels flat-timing idle-power check-gds-case
+# the idle to full-load power ratio, and the bench at other accepted slice
+# widths. Each has a bad input that it must fail on; a faulted run passes
+# only when the fault is caught.
+.PHONY: own-checks xcheck scan-check vt-share channels flat-timing idle-power slice-widths
+own-checks: xcheck scan-check vt-share channels flat-timing idle-power check-gds-case slice-widths
 
 xcheck:
 	$(PYTHON) tests/xcheck/run.py
@@ -142,6 +143,11 @@ tree-probe: $(foreach part,otl_lane otl_xbar,$(BUILD)/$(part)/3_place.odb)
 	done; done; for job in $$jobs; do wait $$job; done
 	for part in otl_lane otl_xbar; do head -11 $(BUILD)/$$part/reports/tree_probe_*.rpt; done
 
+# Sign-off runs the bench at the package's width alone.
+slice-widths:
+	$(PYTHON) tests/slice_width/run.py
+	$(PYTHON) tests/slice_width/run.py --width 48 --fault tests/cases/xbar_slice_base_pad.patch
+
 idle-power: $(FINAL_VIEWS)
 	$(PYTHON) tests/power/run.py --stage synth --fault tests/cases/power_gates_open.json
 	$(PYTHON) tests/power/run.py
@@ -171,12 +177,13 @@ signoff:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Model tests, the bench and its mutants, both partitions through placement
-# with their floorplan checks, and the early constraint check of every level.
+# Model tests, the bench and its mutants, the bench at other slice widths,
+# both partitions through placement with their floorplan checks, and the
+# early constraint check of every level.
 # The partitions' func constraints take the scan ports out of timing, and
 # those ports reach flops only once the chains are stitched in placement.
 .PHONY: ci test-model ci-bench
-ci: test-model ci-bench place-otl_lane place-otl_xbar check-floorplan-otl_lane check-floorplan-otl_xbar \
+ci: test-model ci-bench slice-widths place-otl_lane place-otl_xbar check-floorplan-otl_lane check-floorplan-otl_xbar \
   check-floorplan-case early
 
 test-model:

@@ -1945,9 +1945,10 @@ module otlrx_tb;
   // the next ones, and one long rx_clkN cycle on the marker's physical lane moves the marker onto one.
   // The ID then holds back every row whose first word would leave more than MARKER_ROW_CYCLES after
   // the first core edge MARKER_SETTLE_NS past the rx_clkN edge that sends the marker byte. These are
-  // latencies of this RTL. The check after the change fails if they shrink, but not if they grow.
+  // latencies of this RTL up to the buffer read, plus the 2 + SLICES cycles from the read to the
+  // output word. The check after the change fails if they shrink, but not if they grow.
   localparam real MARKER_SETTLE_NS  = 2.5;
-  localparam int  MARKER_ROW_CYCLES = 17;
+  localparam int  MARKER_ROW_CYCLES = 11 + 2 + SLICES;
   localparam int  TIMED_LEAD_BITS   = 6 * BUF_WORD_BITS;   // the marker's lane stays clear of the slowest stream
 
   function automatic real next_core_edge(input real reference, input real moment);
@@ -2329,7 +2330,7 @@ module otlrx_tb;
   // With no row in flight, counted from the first cycle in which ENABLE reads 0: STATUS.IDLE from the
   // next cycle, the drain from the third, then the first cycle after the drain without a request
   // and 16 cycles of reset.
-  localparam int IDLE_DRAIN_CYCLES = 34;
+  localparam int IDLE_DRAIN_CYCLES = 30 + SLICES;
   localparam int IDLE_WAKE_CYCLES  = 16;
   localparam int LONG_LOF_TIME     = 131200;   // above 2^17 cycles
 
