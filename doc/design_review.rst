@@ -53,7 +53,7 @@ Bench runs are named by their ``+test=`` argument and described in the test plan
      - The latency is 2 + ceil(128 / ``SLICE_WIDTH``) cycles, 8 at width 24 and 10 at 16. Widths below 32 cannot meet 6 cycles with any register between the SRAM and the crossbar, although the size requirement accepts 16 to 48.
      - high
      - Both requirements hold only from 32 to 48, so that is the usable range. The package rejects a smaller width at elaboration and the design plan gives the reason.
-     - elaboration check in ``otl_xbar``; model test ``test_accepted_slice_widths``; synthesis at width 32
+     - elaboration check in ``otl_xbar``; model test ``test_accepted_slice_widths``; synthesis at width 32; the bench at widths 40 and 48 (``make slice-widths``)
    * - DR-9
      - The SRAM has its 208 signal pins on one 28 um edge. Turned to face the logic, five macros need 140 um in an 85 um lane, and in a plain row each pin edge faces the back of its neighbour and needs a channel of its own.
      - high

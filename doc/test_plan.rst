@@ -143,6 +143,8 @@ The sign-off command runs the bench once for each row below. The figures come fr
 
 The runs took 77 s together. That is above the 40 s that the sign-off command advises for all runs, because gate-level simulation and the mutant check repeat them. Every run stays well inside its own limit of 40 s. The 26 offsets of the sweep need 26 realignments, which is why it is split in two. Under a lighter load each half takes about 11 s. ``lane_ids`` is the longest of the other runs because eight mismatches on a stream need eight of its FAS positions, 160 frames after the first alignment. ``idle_timing`` sends no words and leaves the line source still, so its 118 us of loss of frame timing cost little.
 
+The same twelve runs are repeated on copies of the RTL at slice widths 40 and 48 by a script of our own (Verification, Other slice widths), since the sign-off command builds the bench at the package's width of 32 alone.
+
 Readings of the specification
 -----------------------------
 
@@ -168,6 +170,8 @@ A few mutants of the sign-off draw change nothing that the ports can show. We an
 - A bit of the aligner's byte position while it searches. No buffer word is written before the search ends, and the hit that ends it loads the marker position.
 
 We once counted the lane map loaded outside hunting with ``quiet`` instead of inside among them, because the realignment after an ID change comes out the same. It is not one of them. The map then follows the IDs while a row is in flight, so a row that starts in the cycle in which a changed ID reaches the controller leaves through the new map. Such a change falls on one cycle in 26, which is why no run met it by chance. ``lane_ids`` now times its first change onto that cycle.
+
+A fault in the pad bits of the last slice shows only at a width whose slices overrun the 128-bit block. The sign-off draw runs at width 32, which has no pad bits, so such a fault changes nothing there. The runs at width 48 catch the pad bits added to each slice's block bit instead of taken off, which fails ten of the twelve runs.
 
 Two more show only on one stream and in one case:
 

@@ -24,6 +24,9 @@ The sign-off command judges the testbench, coverage, mutants, gate-level simulat
    * - ``tests/hold_buffers.py``
      - reports each level's hold buffers by the class of endpoint they serve, and fails when its count differs from the flow's
      - ``tests/cases/hold_buffers_placed.json`` (a placed lane with the flow's counts)
+   * - ``tests/slice_width/run.py``
+     - every run of the sign-off bench passes on copies of the RTL at slice widths 40 and 48
+     - ``tests/cases/xbar_slice_base_pad.patch``
 
 Scratch output goes to ``build/owncheck/``.
 
@@ -381,6 +384,18 @@ Clock network and leakage agree within 0.005 mW at every level, and the whole di
 
 None of the remaining differences touches the idle ratio, which compares windows of the check alone.
 
+Other slice widths
+------------------
+
+The sign-off command builds the bench once, at the package's ``SLICE_WIDTH`` of 32, because a bench may not override parameters. The design plan accepts widths 32 to 48. Across that range the number of slices, the pad bits at the foot of the last slice, the row spacing, the latency and the idle drain all change, and width 32 has no pad bits at all. ``tests/slice_width/run.py`` copies ``rtl/`` under ``build/owncheck/slice_width/`` and sets ``SLICE_WIDTH`` in the copy of the package. It builds ``otlrx_tb`` on the copy with Verilator, using the SRAM model and the clock gate model of the four-state check, and runs the twelve runs of ``design.json`` at the core period, four at a time. Each run is judged as the sign-off bench is: its last bench line must be ``BENCH PASS``, with no ``BENCH FAIL``, error, failed assertion, non-zero exit or time-out. The default widths are 48 (three slices, 16 pad bits) and 40 (four slices, 32 pad bits).
+
+The bench takes its width-dependent figures from the package. ``idle_timing`` counts a drain of 30 + ``SLICES`` cycles, and ``lane_ids`` adds the 2 + ``SLICES`` cycles from the buffer read to the output word when it times the first ID change onto a row start.
+
+With ``--fault`` the patch is applied to the copy as well, and the run passes only when a run that passes on the design fails with the fault. ``tests/cases/xbar_slice_base_pad.patch`` adds the pad bits to the block bit of each slice in ``otl_xbar`` instead of taking them off. At width 32 there are no pad bits, so this fault changes nothing at the ports there, and neither the sign-off bench nor its mutants can show it::
+
+    python3 tests/slice_width/run.py
+    python3 tests/slice_width/run.py --width 48 --fault tests/cases/xbar_slice_base_pad.patch
+
 Latest results
 --------------
 
@@ -415,6 +430,12 @@ These come from ``make signoff`` at commit da6b2f9 on the clean build of commit 
      - FAIL: 16.23% with all ``rx_losN`` high and 15.85% disabled, of 47.27 mW (Idle power); the fault case caught at synthesis in both windows
    * - ``flow/stream_gds.py`` on ``tests/cases/stream_no_layout.def``
      - fails as intended on a placed master with no layout
+   * - ``tests/slice_width/run.py``
+     - PASS, all twelve runs at widths 40 and 48 (and at 32 with ``--width 32``), in about 25 s of runs per width after a build of 90 to 105 s
+   * - ``tests/slice_width/run.py --width 48 --fault ...``
+     - fault caught by ten runs, each at its first word with ``out_sof`` (a frame older than the deskew buffer can hold); ``idle_timing`` and ``mgmt`` send no row and pass
+
+The slice width rows come from ``make slice-widths`` at commit 984bd75, whose RTL is that of ac496f8.
 
 The scan script's cut case at every level (``--cut`` without ``--level``) was run on the same final databases, and every level failed it in the netlist trace and in simulation.
 
@@ -449,7 +470,7 @@ These checks have known limits:
 - ``STATUS`` is read every other cycle, so a running state of one cycle is seen about half the time in each attempt. On the RTL of commit 43337e3 it was seen.
 - The entry race of ``lane_los`` rests on the bench's model of when each byte arrives, and a tie within 1 ps at a clock edge could move it by a cycle. The result is fixed for seed 1.
 - The false return to frame after a two-cycle pulse lasts one cycle, so whether an ``IN_FRAME`` read sees it depends on the phase. The ``OOF_EVENTS`` count fails in every case.
-- ``idle_timing`` takes the drain as 34 cycles, which holds at slice widths 32 to 42. At width 48, where the drain is 33 cycles, the run fails, so the bench serves the planned width and not the whole parameter range.
+- The bench runs at slice widths 32 (sign-off), 40 and 48 (Other slice widths). The other widths of the accepted range are not run, and the runs at 40 and 48 use a behavioural model of the kit clock gate.
 - ``fas_llm`` starts with false FAS patterns (F6 F6 28 28 and a marker) in the payload of the first frame, on the two lanes whose first real FAS comes earliest. Both lanes start confirming at the false position and so miss their first real FAS. One finds no pattern 16,320 bytes on, and the other finds it with a marker of 240 or more, so both go out of frame. ``IN_FRAME`` must show both out of frame 23 frames in, and the first burst waits until both have confirmed at their real FAS.
 
 All ten runs pass with ``signoff run signoff/otlrx.toml -D views=rtl --only lock,design,bench`` (at ``-j 4``, with other jobs on the machine):
@@ -512,7 +533,7 @@ All ten runs pass with ``signoff run signoff/otlrx.toml -D views=rtl --only lock
 
 The twelve runs took 77 s together (``signoff run signoff/otlrx.toml --only lock,design,bench,coverage,mutants``, at ``-j 4`` on a loaded machine). The first ten took 64 s together, above the 40 s that the sign-off command advises for all runs, because gate-level simulation and the mutant check repeat them. Every run stays well inside its own limit of 40 s. Built and run alone under a lighter load, the sweep took 24 s as one run, and each half takes about 11 s.
 
-The mutant check on the twelve runs, in the CI group ``signoff run signoff/otlrx.toml --only lock,design,bench,coverage,mutants`` (at ``-j 4``), catches 26 of 30. ``lane_ids`` turns every lane's ID and gives it back, so that one stream's change alone completes a new set of IDs, and ``idle_timing`` checks the idle sequence cycle by cycle against the Idle section of the interface specification (34 cycles of drain, then 16 cycles of reset). ``idle_enable`` also checks that the lane ID registers hold while the port is disabled:
+The mutant check on the twelve runs, in the CI group ``signoff run signoff/otlrx.toml --only lock,design,bench,coverage,mutants`` (at ``-j 4``), catches 26 of 30. ``lane_ids`` turns every lane's ID and gives it back, so that one stream's change alone completes a new set of IDs, and ``idle_timing`` checks the idle sequence cycle by cycle against the Idle section of the interface specification (30 + ``SLICES`` cycles of drain, 34 at the planned width, then 16 cycles of reset). ``idle_enable`` also checks that the lane ID registers hold while the port is disabled:
 
 .. list-table::
    :header-rows: 1

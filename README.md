@@ -10,7 +10,7 @@ The design is **not signed off**, because two of the project's own checks miss. 
 
 ## Targets and results
 
-Every figure comes from `make signoff` at commit da6b2f9 on the clean build of commit ac496f8 (`runs/counting_faults.rst`), with the command that made it, except where a row names release 1.0 (`runs/release_1_0.rst`). Timing is at SS (0.63 V, 100 C) and FF with 5% derates and the locked uncertainty, on extracted parasitics. The SRAM has a typical-only model, so every figure through an SRAM path, and every power and IR figure, is an estimate.
+Every figure comes from `make signoff` at commit da6b2f9 on the clean build of commit ac496f8 (`runs/counting_faults.rst`), with the command that made it, except where a row names release 1.0 (`runs/release_1_0.rst`) or another commit. Timing is at SS (0.63 V, 100 C) and FF with 5% derates and the locked uncertainty, on extracted parasitics. The SRAM has a typical-only model, so every figure through an SRAM path, and every power and IR figure, is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,6 +27,7 @@ Every figure comes from `make signoff` at commit da6b2f9 on the clean build of c
 | Partition budgets, all four lane placements | every port within budget, maximum and minimum | every maximum, the smallest margins 24.9 ps (crossbar `out_*`) and 48.7 ps (`rst_n` into `u_lane3`); minimums missed by 16.4 ps on the hop from lane 2 to the crossbar and by 8.5 to 8.6 ps on the SerDes inputs of the four lanes | `python3 tests/flat/run.py` |
 | Idle standard-cell power at TT | at most 15% of full load | 16.23% with all `rx_losN` high, 15.85% disabled (47.3 mW full load) (missed; 14.93% and 14.54% of 51.4 mW at ae0ced0) | `python3 tests/power/run.py` |
 | Testbench, twelve runs on the RTL (the partition benches add `relock`) | every run passes | all pass | `signoff run signoff/LEVEL.toml --only bench` |
+| Testbench at the other accepted slice widths | every run passes | all twelve pass at widths 40 and 48; pad bits added instead of taken off in the crossbar fail ten runs at 48 (commit 984bd75) | `make slice-widths` |
 | Coverage | 90% of lines and branches | 99.77% of lines, 99.71% of branches | `make ci-bench` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | top 27 of 30, 18 of 20, each survivor answered in the test plan; lane 30 of 30, 19 of 20 and crossbar 30 of 30, 18 of 20 with `relock` | `make signoff-otlrx`, `make ci-bench`, `signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,gatesim` |
 | Control outputs known after reset, four-state | no X or Z | none in 1,200 cycles, from power-up with all `rx_losN` high | `make xcheck` |
@@ -46,7 +47,7 @@ Every miss stands in `signoff/pending` with its figure and cause:
 - **Thin slack.** The lane's sign-off hold slack is +0.5 ps, and the crossbar ends at +2.5 ps of setup and of hold (`runs/counting_faults.rst`).
 - **SRAM power in the lane limits.** The locked limits add 2 mW to each SRAM on top of its view's own power, where the requirements count 2 mW per SRAM. IR passes either way (`limit_sram_power`, a possible misstatement in the limits).
 - **Partition views.** The partitions' Liberty views omit the 5% derates, so the top's timing through them reads up to 55.4 ps more setup slack than flat timing in the hand-off of ac496f8 (157.5 ps on `rx_rst_nN`, whose paths the SDC bounds by a maximum delay alone), and they carry no arcs at the scan pins. Flat timing is the reference (doc/integration.rst, Partition views).
-- **Bench weaknesses.** The `STATUS` check of `lane_los` reads every other cycle, so it sees a one-cycle running state about half the time per attempt. `idle_timing` takes the drain as 34 cycles, which holds at slice widths 32 to 42, and it fails at width 48, where the drain is 33 cycles (`doc/verification.rst`).
+- **Bench weaknesses.** The `STATUS` check of `lane_los` reads every other cycle, so it sees a one-cycle running state about half the time per attempt. The bench runs at slice widths 32, 40 and 48, and the other accepted widths are not run (`doc/verification.rst`).
 - **Scan check.** The chain report is traced from the same final database as the netlist, so a reordering within a closed chain would not be seen, and routing opens are left to sign-off's routing and LVS checks.
 
 ## Documents
@@ -71,7 +72,8 @@ The project needs the `signoff` command installed on the machine (the project's 
     make gds-otlrx             # clock trees, routing, ECO, final views and GDS of every level, partitions first
     make eco-LEVEL             # the ECO stages alone: repairs on the routed database, func then shift with RVT swaps for hold, then SLVT swaps and buffers for slew and setup
     make signoff               # every level rebuilt to GDS and judged by signoff, then the own checks
-    make own-checks            # four-state reset, scan shift, SLVT share, channel widths, flat timing, idle power
+    make own-checks            # four-state reset, scan shift, SLVT share, channel widths, flat timing, idle power, slice widths
+    make slice-widths          # the bench on copies of the RTL at slice widths 40 and 48, and with a fault at 48
     make hold-buffers          # hold buffers of each level by endpoint class
     make tree-probe            # partition core clock insertion, builder's tree against a fixed-depth tree
     make layout-pictures       # runs/LEVEL_layout.png from each GDS
@@ -84,4 +86,4 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the model tests, the sign-off bench with coverage and mutants (`signoff run signoff/otlrx.toml --only lock,design,bench,coverage,mutants`), both partitions through placement with their floorplan checks, and the early constraint check of all three levels. Runs use 4 threads, and the top's physical stages 8, so results repeat. `build/` may be a link to a cache folder; `make` rebuilds every result from the committed files.
+It runs the model tests, the sign-off bench with coverage and mutants (`signoff run signoff/otlrx.toml --only lock,design,bench,coverage,mutants`), the bench at slice widths 40 and 48, both partitions through placement with their floorplan checks, and the early constraint check of all three levels. Runs use 4 threads, and the top's physical stages 8, so results repeat. `build/` may be a link to a cache folder; `make` rebuilds every result from the committed files.
