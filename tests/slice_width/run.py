@@ -126,6 +126,8 @@ def check(name, width, fault):
     design = json.loads((ROOT / "design.json").read_text())
     bench = design["bench"]
     period_ns = design["clocks"][0]["period_ns"]
+    if not bench["plusargs"]:
+        raise CheckError("design.json names no bench run")
     work = BUILD / name
     work.mkdir(parents=True, exist_ok=True)
 
